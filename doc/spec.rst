@@ -1,0 +1,581 @@
+Otranto-XSFE specification
+==========================
+
+Otranto-XSFE is the JPEG XS codestream front end of a machine-vision frame
+grabber. It takes a codestream on a 64-bit AXI4-Stream from the link layer,
+finds its markers and headers, stores each precinct's subpackets by band in
+twelve SRAM banks, and unpacks them in ``LANES`` lanes (8 as built) that send
+four-coefficient code groups to the dequantizer. An 8-bit register ring carries
+configuration and status. The block is hardened as one flat level named
+``xsfe`` on IHP SG13G2, with a 155 MHz core clock.
+
+The ports, the ring frames and the registers are specified in the interface
+description (Otranto-XSFE interface, all sections). This document gives the
+decoding rules, the storage and scheduling of the work, the unit pipelines, the
+clocks, resets and modes, and the physical plan.
+
+Supported codestreams
+---------------------
+
+The front end decodes one component with 12-bit samples, 1 to 5 horizontal
+wavelet levels (``Nlx``) and exactly one vertical level (``Nly``), in pictures
+64 to 2048 samples wide. A precinct then covers two picture lines. Its bands
+are numbered in codestream order:
+
+========  ====================  ======================================  ======
+band      name (Nlx = 5)        width in coefficients                   line
+========  ====================  ======================================  ======
+0         LL5                   ``L(Nlx)``                              0
+1 .. Nlx-1  H5, H4, H3, H2      ``L(k-1) - L(k)`` for level k = Nlx..2  0
+Nlx       HL1                   ``W - L(1)``                            0
+Nlx+1     LH1                   ``L(1)``                                1
+Nlx+2     HH1                   ``W - L(1)``                            1
+========  ====================  ======================================  ======
+
+Here ``L(k) = ceil(W / 2^k)`` is the width of the low band after k horizontal
+levels, with ``L(0) = W``, and band i for 1 <= i <= Nlx-1 is the high band of
+level ``Nlx + 1 - i``. A band line holds ``ceil(width / 4)`` code groups of four
+coefficients. At ``W`` = 2048 and ``Nlx`` = 5 the eight bands hold 16, 16, 32,
+64, 128, 256, 256 and 256 code groups, 1024 in all.
+
+Each precinct carries four packets, each holding one line of one or more bands
+(ISO/IEC 21122-1, Annex B, precincts and packets). Packet 0 holds line 0 of the
+bands made by horizontal decomposition alone (bands 0 to Nlx-1), packet 1 holds
+HL1, packet 2 LH1 and packet 3 HH1. At 2048 samples each packet holds 256 code
+groups. The grouping of the horizontal-only bands into one packet is taken from
+the plan's reading of the standard's packet inclusion rule; the clause text was
+not available while this was written, so it stands as an open item in the
+sign-off list until checked.
+
+Packet k of every precinct is stored in bank group k and decoded by one lane as
+one job.
+
+Codestream syntax
+-----------------
+
+Bytes are taken in stream order. Multi-byte fields are big-endian, and bit
+fields are packed from the most significant bit of each byte. A marker is the
+byte 0xFF followed by its code. Every marker segment except SOC and EOC starts
+with a 16-bit length that counts itself and the segment's body.
+
+======  ======  =============================================================
+marker  code    handling
+======  ======  =============================================================
+SOC     0xFF10  starts a codestream (no length)
+EOC     0xFF11  ends it (no length)
+PIH     0xFF12  picture header, required, checked below
+CDT     0xFF13  component table, required, checked below
+WGT     0xFF14  weights table, required: gain ``G[b]`` and priority ``P[b]``
+SLH     0xFF20  slice header: length 4, then the 16-bit slice index ``Yslh``
+other           main header only: skipped by its length (CAP, COM and others)
+======  ======  =============================================================
+
+The main header runs from SOC to the first SLH and must hold PIH, then CDT,
+then WGT, with skipped segments anywhere between them. Each SLH is followed by
+``min(Hsl, remaining)`` precincts, where ``remaining`` counts the picture's
+``ceil(Hf / 2)`` precincts not yet sent. After the last precinct of a slice the
+next marker must be SLH, or EOC after the picture's last slice. ``cs_tlast``
+must be set on the beat that carries the last byte of EOC.
+
+PIH body (after its length of 26):
+
+=======  ====  =========================================
+field    bits  supported values
+=======  ====  =========================================
+Lcod     32    any (not used)
+Ppih     16    any (not used)
+Plev     16    any (not used)
+Wf       16    64 to 2048
+Hf       16    1 or more
+Cw       16    0
+Hsl      16    1 or more (precincts a slice)
+Nc       8     1
+Ng       8     4
+Ss       8     8
+Bw       8     any (not used)
+Fq, Br   4, 4  any (not used)
+Fslc     1     0
+Ppoc     3     0
+Cpih     4     0
+Nlx      4     1 to 5
+Nly      4     1
+Lh       1     0 (short packet headers) or 1 (long)
+Rl       1     any (not used)
+Qpih     2     any (passed to no output)
+Fs       2     1 (signs in their own subpacket)
+Rm       2     0
+=======  ====  =========================================
+
+CDT must have length 4 and hold ``B[0]`` = 12, ``sx`` = 1 and ``sy`` = 1.
+WGT must have length ``2 + 2 * (Nlx + 3)`` and holds ``G[b]`` then ``P[b]``,
+one byte each, for every band in order.
+
+A precinct starts with its header: ``Lprc`` (24 bits, the bytes of its four
+packets that follow the header, padding included), ``Q`` (8), ``R`` (8), and
+``D[b]`` (2 bits a band, band 0 first), padded with zero bits to a byte
+boundary. Bit 1 of ``D[b]`` selects vertical prediction, bit 0 significance
+coding. Each packet starts with a packet header:
+
+===========  ============================  ============================
+field        short header (Lh = 0, 5 bytes)  long header (Lh = 1, 7 bytes)
+===========  ============================  ============================
+raw flag     1                             1
+Ldat         15                            20
+Lcnt         13                            20
+Lsgn         11                            15
+===========  ============================  ============================
+
+The packet's subpackets follow in order: significance, bitplane count, data and
+sign. ``Lcnt``, ``Ldat`` and ``Lsgn`` give the last three in bytes. The
+significance subpacket has ``ceil(F / 8)`` bytes, where ``F`` counts one flag
+for every significance group of every band of the packet whose ``D[b]`` bit 0
+is set; a raw packet has none. Bytes of ``Lprc`` that are left after the fourth
+packet are padding and are skipped.
+
+The truncation position of band b is
+``T[b] = clamp(Q - G[b] - r[b], 0, 15)``, where ``r[b]`` is 1 if ``P[b] < R``
+and 0 otherwise.
+
+Decoding a packet
+-----------------
+
+A lane decodes the bands of its packet in order, and each band's code groups
+from left to right. The bitplane count of a code group, ``e``, is always at
+least the band's ``T`` and at most 15. The data of the group holds ``e - T``
+bitplanes, so a group with ``e = T`` is zero.
+
+Bitplane counts are coded in one of three ways.
+
+* Raw packet: each count is 4 bits, and ``e = max(raw, T)``.
+* No prediction: the count is an unsigned number ``u`` in unary code (``u``
+  one bits then a zero bit), and ``e = min(T + u, 15)``.
+* Vertical prediction: with ``top`` the count ``e`` of the same code group in
+  the same band of the previous precinct, the predictor is
+  ``p = max(top, T)`` and ``m = p - T``. The unary number ``u`` gives the
+  difference ``d``: ``d = -u/2`` for even ``u <= 2m``, ``d = (u + 1)/2`` for
+  odd ``u < 2m``, and ``d = u - m`` for ``u > 2m``. Then
+  ``e = min(p + d, 15)``.
+
+With significance coding on in a non-raw packet, the band's code groups are
+taken eight at a time (fewer at the band's end). One flag bit from the
+significance subpacket comes before each such significance group. A flag of 1
+means that no counts are coded for the group, and each ``e`` is ``p`` under
+vertical prediction or ``T`` without it. A flag of 0 means that every count of
+the group is coded.
+
+The data subpacket holds, for each code group with ``e > T``, the bitplanes
+``e - 1`` down to ``T``. Each bitplane is 4 bits, coefficient 0 first. The
+magnitude of a coefficient is the sum of its bits, each weighted by its
+bitplane, so its lowest ``T`` bits are zero. The sign subpacket holds one bit
+for each coefficient with a non-zero magnitude, in order, where 1 means
+negative. A zero coefficient has sign 0.
+
+The counts of the previous precinct are the ``e`` values as decoded, kept in
+the line store. The first precinct of each slice must not use vertical
+prediction in any band.
+
+The reference model (``model/xsfe_model.py``) implements these rules and
+gives each job's code groups with their tags. It is the bench's reference.
+
+Errors and recovery
+-------------------
+
+Each error sets its sticky bit in ``STATUS`` and drops the precinct that is
+being parsed:
+
+========================================================  ==========
+failing case                                              bit
+========================================================  ==========
+a packet's header and subpackets pass ``Lprc``            LENGTH
+a packet over 384 words, or ``Lprc`` over 6144 bytes      SIZE
+an unsupported PIH, CDT or WGT field, or vertical
+prediction in a slice's first precinct                    HEADER
+``cs_tlast`` before EOC, or ``cs_tkeep`` not all ones
+on a beat without ``cs_tlast``                            TRUNCATED
+a missing or unexpected marker                            MARKER
+========================================================  ==========
+
+A packet's words are counted with each subpacket rounded up to whole words.
+Dropping a precinct aborts its running jobs, discards its queued and partly
+written packets, and returns their words and its line-store slot. Older
+precincts are complete and are decoded to the end. The dropped precinct's
+number is given to the next precinct. The parser then skips bytes
+until the next SLH, which may follow a new SOC and main header. An error in a
+picture header drops everything until a main header without errors. Because
+the first precinct of a slice never predicts vertically, nothing waits on
+counts of the dropped precinct.
+
+A flush (``CONTROL`` bit 0) drops every precinct that is buffered or running,
+of every slice, clears every lane's end-of-subpacket flag, and resumes at the
+next SLH that has not yet been parsed. Precinct numbers start again at 0, as
+after a reset. A beat that a lane already presents is still held until it is
+taken, as the port rules require.
+
+Each lane marks where old and new data meet with a header beat: before the
+first code group of a job from a slice other than the last one that it showed,
+the lane sends a header beat with the slice index and picture count. Its tag's
+resume bit is set on the first header beat that each lane sends after a drop
+or a flush, so the dequantizer can tell, on every lane, which groups came
+before the drop.
+
+Bank groups and precinct slots
+------------------------------
+
+The twelve banks form four groups of three. Group k holds packet k of
+successive precincts in one circular buffer of 768 words. Word ``w`` of a group
+lies in bank ``3k + (w mod 3)`` at row ``w / 3``, so consecutive words of one
+stream come from the three banks in turn. Bytes fill a word from bit 31 down,
+so a lane reads the bitstream from the most significant bit. Each subpacket
+starts on a new word, and the splitter pads the last word of each with zeros.
+
+The splitter writes packet k of precinct N at the group's write pointer once
+the group has room for the packet's words, which it knows from the packet
+header. A packet is handed to dispatch as a job only when its last word is
+written. When a lane finishes or drops a job, the job is marked done. The
+group's free pointer advances only past the oldest consecutive done packets,
+so a younger packet that finishes first never frees words that an older one
+still reads. Precincts are numbered in codestream order; ``N mod 4`` is the
+precinct index of the tag and the line-store slot.
+
+Dispatch hands jobs to free enabled lanes, oldest precinct first and packet
+order within it, round-robin over the free lanes. Precinct N is dispatched only
+when every job of precinct N-3 is done. So at most three precincts run at
+once, twelve jobs in all, and the slot of precinct N-4, which only N-3 read
+as its line above, is free for N. Dispatch keeps a table of eight precinct
+entries indexed by ``N mod 8``. The front end opens a precinct only when an
+entry is free, and an entry is freed when all four jobs of its precinct and of
+every older precinct are done.
+
+Line store and progress counts
+------------------------------
+
+Two line memories hold four slots of 128 words. Slot s lies in memory
+``s / 2`` at rows ``128 (s mod 2)`` up, and packet k of the slot at the 32 rows
+from ``32 k``. A word holds eight counts of 4 bits, the first in bits 3 to 0,
+indexed by the code group's number within the packet (bands follow one another
+in packet 0 without a gap).
+
+A lane writes each word of counts once it holds eight (or the packet's last
+ones). The progress count of a slot's packet is the number of its words
+written, cleared when the slot is given to a new precinct. A lane on precinct
+N that predicts vertically reads word ``j`` of precinct N-1's packet only once
+that packet's progress count is above ``j``, and stalls until then. A request
+that waits for a word not yet written never reaches the memory, so a read and a
+write of one address never meet in one cycle. The lanes' writes and reads go
+through one round-robin arbiter a port on each memory.
+
+Units and pipelines
+-------------------
+
+======================  ======  ================================================
+unit                    clock   job
+======================  ======  ================================================
+``cs_ingress``          core    registered AXI4-Stream slice, 4-word FIFO
+``marker_parser``       core    byte window, markers, main header, slice headers
+``precinct_header``     core    precinct and packet headers, ``T[b]``, budget
+``subpacket_splitter``  core    word alignment of subpackets, bank writes, jobs
+``bank_array``          core    twelve banks with port-A write and read-data
+                                registers at the macro pins
+``lane_dispatch``       core    precinct table, job queue, lane assignment,
+                                in-order release of group words
+``bank_crossbar``       core    one round-robin arbiter a bank, 12-to-8 data
+                                return
+``unpack_lane``         core    four stream buffers, count, data and sign
+                                decoding, output skid buffer
+``gcli_line_store``     core    two line memories, progress counts, arbitration
+``ring_node``           ring    frame decoding and the ring side of the
+                                handshake
+``reg_file``            core    registers and the core side of the handshake
+``clock_reset``         both    reset synchronizers, root clock gates
+======================  ======  ================================================
+
+Input and parsing
+~~~~~~~~~~~~~~~~~
+
+``cs_ingress`` registers each beat and keeps a 4-word FIFO, so ``cs_tready``
+depends only on the FIFO's fill. The parser keeps a 16-byte window, takes up to
+8 bytes a cycle from it and refills it a word at a time. Headers are decoded a
+field group a cycle. Subpacket bytes go straight to the splitter, 8 a cycle.
+
+Splitter and banks
+~~~~~~~~~~~~~~~~~~
+
+The splitter packs subpacket bytes into 32-bit words and writes up to two words
+a cycle, to two different banks of the packet's group. The write pointer moves
+over the three banks in turn. Each bank wrapper registers the write enable,
+row and data in the macro's channel one cycle before the macro's clock edge.
+
+From the accepted beat that holds a packet's last byte to the lane's first
+registered fetch request there are exactly 6 cycles when a lane is free and
+nothing is queued: ingress register, FIFO and window, splitter word register,
+bank write register with the job offered to dispatch, dispatch assignment, and
+the lane's request register. The bench subtracts these 6 cycles from what it
+sees at the ports to give the fetch latency.
+
+Fetch path
+~~~~~~~~~~
+
+A fetch takes these steps, one cycle each:
+
+#. the lane's registered request (bank, row, stream);
+#. the bank arbiter's grant, returned to the lane in the same cycle, and the
+   registered port-B address;
+#. the SRAM read;
+#. the read-data register at the macro's pins;
+#. the crossbar register at the lane's edge, which loads the stream's window
+   directly in the next cycle.
+
+A job's first code group needs the first word of each of its four subpackets.
+The lane requests them on consecutive cycles in order of use (significance,
+count, data, sign). Without contention the count word is decoded in the cycle
+after it arrives, the data word in the cycle after that, and the signs are
+attached in the output register, so the first code group is valid at most 9
+cycles after the first request. An empty subpacket is not fetched.
+
+Lanes
+~~~~~
+
+Each lane has four stream buffers, one for each subpacket, each with its own
+bit pointer, its window register and prefetch of up to two words. Prefetch of a
+stream stops at its subpacket's end. The count pointer loop (leading-ones
+detect, length add, window shift) and the data pointer loop each close in one
+cycle, as flat logic behind the window register, with the shift amount taken
+from the previous cycle's pointer and no arbitration inside the loop. A lane
+decodes one code group a cycle when its windows hold the bits that the group
+needs, and sends at most one beat a cycle.
+
+The end-of-subpacket flag (``end_of_subpacket``) is one register a lane. It is
+set when a decoding step needs more bits than a stream's window holds and every
+word of that subpacket has already been fetched, so that the next fetch would
+pass the subpacket's end. It is cleared when a job is loaded and at a flush.
+Well-formed packets never set it. In A0 the lane still fetches on, into the
+words that follow, and every code group decoded while the flag is set carries
+the overrun bit of its tag. The flag is registered one cycle before the fetch
+request that it would block.
+
+Each lane's ``fetch_stall`` is one named net with a kept driver. While it is
+asserted the lane issues no fetch request and advances no decoding step. In A0
+it is asserted while the output skid buffer is full.
+
+Ring handshake
+~~~~~~~~~~~~~~
+
+The ring domain and the core domain meet only in a four-phase handshake. The
+ring side loads the command, register address and write data into holding
+registers that have no reset, then raises its request. The core side acts only
+on a request that it has seen rise after its own reset. It performs the access
+in the register file in one cycle, holds the read data, and raises its
+acknowledge. The ring side then lowers its request, the core side its
+acknowledge, and the ring side waits for the acknowledge to fall before a new
+request.
+
+The core side's ready level is 0 from a core reset until the core has sampled
+the synchronized request low. So a request that is already high when the core
+leaves reset keeps ready low until the ring side has seen it, ended the access
+with an error and lowered the request, however short the reset was. The ring
+side ends a pending access with an error when the synchronized ready level is
+low. The request, the acknowledge and the ready level each pass through a
+``sync_2ff``. The held fields and the read data are stable while they are
+sampled, and every crossing path is bounded by ``set_max_delay`` of one core
+period.
+
+Clocks, resets and modes
+------------------------
+
+=============  ===========  =========================  ================
+clock          port         func                       shift
+=============  ===========  =========================  ================
+``clk_core``   ``clk_core``  6.45 ns (155 MHz)         40 ns (25 MHz)
+``clk_ring``   ``clk_ring``  40 ns, asynchronous       40 ns
+=============  ===========  =========================  ================
+
+In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1, every clock gate is
+forced on through its test enable, and each ``reset_sync`` passes its raw reset
+port. In ``func`` both are 0. Every register is a scan flop.
+
+Each domain has an active-low reset, asserted asynchronously and released
+through a two-stage ``reset_sync``. What a reset of one domain alone does is
+given in the interface description (Otranto-XSFE interface, Resets). No port
+accepts a transfer while the logic behind it is in reset.
+
+Root clock gates stand for each lane, the crossbar with dispatch, the
+splitter, the header decoder and the macro branch. A lane's gate is on while it
+holds or is offered a job, or presents a beat. The ingress, the parser's marker
+logic, the register file and the reset synchronizers stay on the free branch.
+
+Floorplan
+---------
+
+The data flow runs west to east. The outline is a rectangle 1.5 times as tall
+as wide, sized from the first full synthesis so that cells and macros fill 62%
+of the core. It is fixed at RTL freeze. The fourteen macros (702.83 by
+136.97 um, 0.096 mm2 each, 1.35 mm2 in all) stand in one column in the middle
+of the die, in seven facing pairs. The lower macro of each pair is mirrored
+(MX) so that both pin edges face an 80 um channel, which holds the read-data
+registers, the port-A write registers and the tie cells of both macros. Pairs
+are 20 um apart back to back, so the column is
+``7 * (2 * 136.97 + 80) + 6 * 20 = 2598`` um tall. The line-memory pair sits in
+the middle of the column. A west strip holds the ingress, parser, header
+decoder and splitter, with the codestream pins at mid-height. The east strip
+holds the crossbar and dispatch against the column and the lanes stacked north
+to south against the east edge, lane 0 at the north, each lane's port pins
+level with it. A south strip holds the ring node, the register file and the
+ring, reset and scan pins. Placement blockages keep logic out of the 20 um
+gaps between pair backs. The sizes that the first synthesis gave are in the
+run records.
+
+Signals route on Metal1 to Metal5. Over the macros only Metal5 is free, so the
+crossbar buses leave each channel eastward on Metal3 and Metal5 and turn north
+or south in the east strip.
+
+Clock tree
+----------
+
+The tree is rooted at ``clk_core`` on the west edge at mid-height. Its trunk
+runs on Metal5 with strong buffers to the die's centre and branches from there.
+The macro branch is built first and balanced about 0.4 ns early. Leaves obey
+the kit's fanout limit of 8. Insertion delay at the slow corner is at most
+3.0 ns to every sink, the macros included. Port registers sit on leaves within
+2% of the period (or 300 ps) of their mean arrival.
+
+Power
+-----
+
+The block grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1
+vertical straps, which are the block's supply pins. Metal5 straps cross the
+macros' Metal4 supply pins over each macro. Static IR drop is at most 3% on
+each rail, fed where the chip's TopMetal2 straps cross the TopMetal1 pins.
+Idle standard-cell power (clock running, no stream) is at most 15% of that of
+the sustained run.
+
+Test
+----
+
+Full scan with mux-D flops (``sg13g2_sdfrbp_1``), swapped in after the
+floorplan and stitched by location after the first global placement: sixteen
+core chains balanced within one flop and one ring chain, so no chain crosses
+clocks. No chain ends on a synchronizer's first stage. The SRAMs' BIST ports
+are tied off and the macros are not tested by scan.
+
+Spare cells and the B0 stepping
+-------------------------------
+
+Spares are placed after global placement: at least 2% of instances, in
+clusters of scan flop, NAND2, NOR2, AND-OR-invert, MUX2 and inverter, inputs
+tied and gates kept, on a uniform grid with one more cluster within 80 um of
+each lane's ``fetch_stall`` driver. Spare flops hang on existing leaf clock
+nets and sit in the nearest chain.
+
+B0 makes two metal-only changes to the routed A0 database. First, each lane's
+``fetch_stall`` is also asserted while its ``end_of_subpacket`` flag is set, so
+a corrupt length holds the lane instead of running it into the next
+subpacket (one OR gate a lane). Second, bit 7 of ``STATUS`` becomes a sticky
+hold bit, set while any lane is held so and cleared by writing one (a spare
+flop and about 15 gates). A held lane stays held until a flush. The register
+file already has the ``STATUS`` write strobe, read select and bit 7 of the
+write and read data in A0.
+
+Internal interfaces
+-------------------
+
+The job record ``job_t`` is defined in the package ``xsfe_pkg``. Its fields
+are the precinct number modulo 8, the packet index, the base word in the
+group, the words of each subpacket, the raw flag, the packet's bands (count,
+first band index, and for each band its code groups a line, ``T``, vertical
+prediction and significance coding), and the slice sequence number (a count of
+accepted slice headers modulo 256), slice index, picture count and first-slice
+flag that the header beat shows. Packed arrays index the packet's bands from
+0. Signals below are single-cycle pulses unless they are called levels, and
+every unit registers what it receives from another unit's region of the
+floorplan before it uses it in a long path.
+
+Front end to dispatch and banks (``subpacket_splitter`` and
+``precinct_header`` to ``lane_dispatch`` and ``bank_array``):
+
+==============================  ======  ==========================================
+signal                          width   meaning
+==============================  ======  ==========================================
+``bank_write_enable``           12      write one word into bank j this cycle
+``bank_write_row``              12 x 8  row of each bank's write
+``bank_write_data``             12 x 32 word of each bank's write
+``job_valid``, ``job``          1, job  a packet is completely written (held until
+                                        ``job_ready``)
+``job_ready``                   1       level from dispatch
+``precinct_open``               1       the next precinct number is taken
+``precinct_drop``               1       the youngest open precinct is dropped
+``precinct_table_ready``        1       level from dispatch: an entry is free
+``group_release_valid``         4       group k gets words back
+``group_release_words``         4 x 10  how many, in order of the group's packets
+==============================  ======  ==========================================
+
+The front end reserves a packet's words in its group when it reads the
+packet's header and rolls back only the words of a packet that it has not yet
+offered as a job. The words of offered jobs come back through
+``group_release``, dropped or not. A flush returns both sides to their reset
+state.
+
+Dispatch to lanes (for each lane i):
+
+==========================  ======  ==============================================
+signal                      width   meaning
+==========================  ======  ==============================================
+``lane_job_valid``, ``job`` 1, job  a job is offered to the lane (level)
+``lane_job_ready``          1       level from the lane: idle and able to load
+``lane_job_done``           1       the lane has decoded the job's last code group
+``lane_abort``              1       the lane's job is dropped
+``drop_notice``             1       any drop or flush: set the lane's resume flag
+``flush``                   1       clear ``end_of_subpacket`` and abort
+==========================  ======  ==============================================
+
+Lanes to crossbar (for each lane i), and crossbar to banks:
+
+===========================  ======  =============================================
+signal                       width   meaning
+===========================  ======  =============================================
+``fetch_request``            1       registered request (level until granted)
+``fetch_bank``               4       bank 0 to 11
+``fetch_row``                8       row in the bank
+``fetch_stream``             2       stream that gets the word
+``fetch_grant``              1       granted in this cycle (from the arbiter, not
+                                     registered)
+``fetch_return_valid``       1       crossbar register: a word for the lane, 4
+                                     cycles after the request's grant cycle
+``fetch_return_stream``      2       its stream
+``fetch_return_data``        32      its word
+``bank_read_enable``         12      port-B enable from each bank's arbiter,
+                                     registered in ``bank_array``
+``bank_read_row``            12 x 8  port-B row, registered likewise
+``bank_read_data``           12 x 32 read-data register at each macro
+===========================  ======  =============================================
+
+Lanes to line store (for each lane i):
+
+==========================  =======  =============================================
+signal                      width    meaning
+==========================  =======  =============================================
+``count_write_valid``       1        a word of counts to write (level until
+                                     granted)
+``count_write_slot``        2        precinct number modulo 4
+``count_write_packet``      2        packet index
+``count_write_word``        5        word within the slot's packet
+``count_write_data``        32       eight counts, the first in bits 3 to 0
+``count_write_grant``       1        taken in this cycle
+``count_read_valid``        1        a word of the line above to read (level)
+``count_read_slot``,        2, 2, 5  as for writes
+``count_read_packet``,
+``count_read_word``
+``count_read_grant``        1        taken in this cycle
+``count_read_return_valid`` 1        the word, 3 cycles after the grant cycle
+``count_read_return_data``  32       its counts
+``progress``                4x4x6    level: words written of each slot's packet
+``slot_clear``,             1, 2     dispatch gives slot s to a new precinct
+``slot_clear_slot``
+==========================  =======  =============================================
+
+Register file to the rest (levels unless noted): ``flush`` (pulse),
+``lane_enable`` (8), and from the rest to the register file the error pulses
+``error_length``, ``error_size``, ``error_header``, ``error_truncated``,
+``error_marker``, the pulse ``precinct_dropped`` for ``DROPS``, and the levels
+``front_busy`` and ``back_busy`` for ``STATUS`` bit 6. The register file keeps
+``status_write``, ``status_read_select``, and bit 7 of its write and read data
+as named nets for the B0 stepping.
