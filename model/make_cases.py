@@ -1,0 +1,458 @@
+import argparse
+import os
+import textwrap
+
+import xsfe_encode as encode
+import xsfe_model as model
+from xsfe_encode import Fault, PictureConfig
+
+CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+STREAM_END = 0xF
+STREAM_GAP = 0x8
+RECORD_GROUP = 0x0
+RECORD_JOB = 0x1
+RECORD_END = 0x2
+NO_OVERRUN = 0x1FF
+
+
+class Case:
+    def __init__(self, name, summary):
+        self.name = name
+        self.summary = summary
+        self.items = []
+        self.markers = set()
+        self.pictures = []
+
+    def add(self, picture, cut=None, last=True, bad=None, bad_keep=0x3F, gaps=()):
+        data = picture.data if cut is None else picture.data[:cut]
+        beats = model.beats_from_bytes(data)
+        if not last:
+            if len(data) % 8:
+                raise ValueError("a stream cut without its last beat must end on a beat boundary")
+            beats[-1].last = False
+        if bad is not None:
+            beats[bad].keep = bad_keep
+        inserts = dict(gaps)
+        positions = {}
+        for index, beat in enumerate(beats):
+            if index in inserts:
+                self.items.append(inserts[index])
+            positions[index] = len(self.items)
+            self.items.append(beat)
+        for offset in picture.markers:
+            if offset < len(data):
+                self.markers.add((positions[offset // 8], offset % 8))
+        origins = [(positions[precinct.offset // 8], precinct.offset % 8)
+                   for precinct in picture.precincts if precinct.offset < len(data)]
+        self.pictures.append((origins, picture))
+        return self
+
+    def gap(self, cycles, action=model.PAUSE):
+        self.items.append(model.Gap(cycles, action))
+        return self
+
+
+def beat_inside(precinct, before=64, margin=16):
+    # a beat in the middle of one packet, well after the precinct's start
+    for start, stop in sorted(precinct.packets, key=lambda span: span[0] - span[1]):
+        first = max(start + margin, precinct.offset + before)
+        beat = -(-first // 8)
+        if 8 * beat + 8 + margin <= stop:
+            return beat
+    raise ValueError(f"precinct {precinct.index} has no packet long enough")
+
+
+def slice_beat(picture, slice_number):
+    return picture.markers[1 + slice_number] // 8
+
+
+# runs
+
+def workload():
+    picture = encode.encode(PictureConfig(width=2048, height=48, nlx=5, slice_height=8, raw="never",
+                                          vertical=0.85, significance=0.9, seed=11))
+    return Case("workload", "Sustained load: 2048 samples wide at 2 bits per sample, 24 precincts "
+                "in 3 slices, vertical prediction and significance coding in most bands.").add(picture)
+
+
+def idle():
+    return Case("idle", "No stream.")
+
+
+def fetch():
+    picture = encode.encode(PictureConfig(width=64, height=2, nlx=5, slice_height=1, raw="never",
+                                          bits_per_sample=6.0, significance=1.0, seed=3))
+    subpackets = _subpacket_lengths(picture, 0, 0)
+    if not all(subpackets):
+        raise AssertionError(f"fetch case needs four non-empty subpackets, got {subpackets}")
+    return Case("fetch", "One precinct 64 samples wide whose packet 0 has all four subpackets.").add(picture)
+
+
+def backpressure():
+    first = encode.encode(PictureConfig(width=1000, height=12, nlx=5, slice_height=2, bits_per_sample=2.5,
+                                        vertical=0.6, significance=0.6, raw=0.25, seed=21))
+    second = encode.encode(PictureConfig(width=640, height=8, nlx=4, slice_height=1, long_headers=True,
+                                         vertical=0.7, significance=0.5, raw="auto", padding=(0, 6), seed=22))
+    return Case("backpressure", "Mixed modes at 1000 and 640 samples wide in 7 slices, for random "
+                "lane_ready on every lane.").add(first).add(second)
+
+
+def errors():
+    faults = [
+        Fault("length", precinct=4, packet=2),
+        Fault("oversize", precinct=9, packet=1),
+        Fault("lprc", precinct=15),
+    ]
+    picture = encode.encode(PictureConfig(width=320, height=42, nlx=5, slice_height=3, vertical=1.0,
+                                          significance=0.8, faults=faults, seed=31))
+    return Case("errors", "Precinct 4 has a data length past Lprc in packet 2 (LENGTH) and precinct 5 "
+                "predicts vertically, precinct 9 has a packet of more than 384 words and precinct 15 "
+                "an Lprc above 6144 bytes (SIZE). Good slices follow each.").add(picture)
+
+
+def truncated():
+    first = encode.encode(PictureConfig(width=512, height=12, nlx=5, slice_height=2, seed=41))
+    second = encode.encode(PictureConfig(width=512, height=12, nlx=5, slice_height=2, seed=42))
+    cut_precinct = first.precincts[3]
+    cut = 8 * beat_inside(cut_precinct) + 5
+    bad = beat_inside(second.precincts[2])
+    return Case("truncated", "The first codestream ends with cs_tlast inside precinct 3. The second has "
+                "a beat with cs_tkeep 0x3F inside precinct 2 and then decodes from slice 2.") \
+        .add(first, cut=cut).add(second, bad=bad)
+
+
+def header():
+    def small(seed, **options):
+        settings = dict(width=96, height=4, nlx=5, slice_height=1, seed=seed)
+        settings.update(options)
+        return encode.encode(PictureConfig(**settings))
+
+    case = Case("header", "Nine small codestreams: Nly 2 in PIH, bit depth 10 in CDT, a WGT of the wrong "
+                "length, vertical prediction in the first precinct of slice 1, and a missing slice header "
+                "before the last slice, each followed by a good codestream.")
+    case.add(small(51, faults=[Fault("pih", field="nly", amount=2)]))
+    case.add(small(52))
+    case.add(small(53, faults=[Fault("cdt", field="depth", amount=10)]))
+    case.add(small(54, nlx=3))
+    case.add(small(155, faults=[Fault("wgt", amount=1)]))
+    case.add(small(56, width=64, height=8, slice_height=2,
+                   faults=[Fault("vertical_first", precinct=2, amount=1)]))
+    case.add(small(57, width=80))
+    case.add(small(58, height=6, faults=[Fault("missing_slh", precinct=2)]))
+    case.add(small(59))
+    return case
+
+
+def mixed():
+    case = Case("mixed", "Five codestreams with Nlx 1 to 5, odd widths, long packet headers, raw packets, "
+                "padding after packets and skipped CAP and COM segments.")
+    case.add(encode.encode(PictureConfig(
+        width=67, height=6, nlx=1, slice_height=2, long_headers=True, raw=0.3, padding=(0, 7),
+        segments={"soc": [(encode.CAP, bytes(2))], "wgt": [(encode.COM, b"\0\1otranto")]}, seed=61)))
+    case.add(encode.encode(PictureConfig(width=129, height=5, nlx=2, slice_height=1, raw=1.0, seed=62)))
+    case.add(encode.encode(PictureConfig(
+        width=255, height=4, nlx=3, slice_height=2, source="random", vertical=0.5, significance=0.5,
+        padding=(3, 12), segments={"pih": [(encode.COM, b"\0\1levels")]}, seed=63)))
+    case.add(encode.encode(PictureConfig(width=301, height=6, nlx=4, slice_height=3, long_headers=True,
+                                         significance=0.0, seed=64)))
+    case.add(encode.encode(PictureConfig(
+        width=777, height=4, nlx=5, slice_height=2, bits_per_sample=3.0, raw=0.2, padding=(1, 4),
+        segments={"cdt": [(encode.CAP, bytes(2))]}, seed=65)))
+    return case
+
+
+def overrun():
+    faults = [Fault("overrun", precinct=1, packet=1), Fault("overrun", precinct=5, packet=0)]
+    picture = encode.encode(PictureConfig(width=512, height=12, nlx=5, slice_height=2, raw="never",
+                                          vertical=0.0, significance=0.0, faults=faults, seed=71))
+    case = Case("overrun", "Precincts 1 and 5, each the last of its slice, move bytes from Lcnt to Ldat: "
+                "half the count subpacket, rounded down to words, in packets 1 and 0.")
+    return case.add(picture)
+
+
+def reset_core():
+    first = encode.encode(PictureConfig(width=1024, height=16, nlx=5, slice_height=2, bits_per_sample=1.0,
+                                        faults=[Fault("length", precinct=1, packet=3)], seed=81))
+    second = encode.encode(PictureConfig(width=512, height=8, nlx=5, slice_height=2, seed=82))
+    cut = 8 * beat_inside(first.precincts[5])
+    return Case("reset_core", "A codestream at 1 bit per sample with a LENGTH error in precinct 1 stops "
+                "inside precinct 5 for a core reset. A new codestream follows.") \
+        .add(first, cut=cut, last=False).gap(800, model.CORE_RESET).add(second)
+
+
+def reset_ring():
+    picture = encode.encode(PictureConfig(width=768, height=16, nlx=5, slice_height=4, bits_per_sample=1.5,
+                                          seed=91))
+    return Case("reset_ring", "A codestream of 2 slices with a short pause inside slice 1 for a ring reset.") \
+        .add(picture, gaps=[(slice_beat(picture, 1) + 6, model.Gap(300, model.RING_RESET))])
+
+
+def registers():
+    first = encode.encode(PictureConfig(width=1024, height=16, nlx=5, slice_height=2, bits_per_sample=1.0,
+                                        faults=[Fault("length", precinct=2, packet=1)], seed=101))
+    second = encode.encode(PictureConfig(width=512, height=8, nlx=5, slice_height=2, seed=102))
+    return Case("registers", "A codestream at 1 bit per sample with a LENGTH error in precinct 2, a pause "
+                "before slice 2 for register accesses, and a flush after its end. A new codestream "
+                "follows.") \
+        .add(first, gaps=[(slice_beat(first, 2), model.Gap(2000, model.PAUSE))]) \
+        .gap(600, model.FLUSH).add(second)
+
+
+RUNS = [workload, idle, fetch, backpressure, errors, truncated, header, mixed, overrun, reset_core,
+        reset_ring, registers]
+
+EXPECTED = {
+    "workload": (0, 0),
+    "idle": (0, 0),
+    "fetch": (0, 0),
+    "backpressure": (0, 0),
+    "errors": (model.LENGTH | model.SIZE, 3),
+    "truncated": (model.TRUNCATED, 2),
+    "header": (model.HEADER | model.MARKER, 1),
+    "mixed": (0, 0),
+    "overrun": (0, 0),
+    "reset_core": (0, 0),
+    "reset_ring": (0, 0),
+    "registers": (model.LENGTH, 1),
+}
+
+
+def _subpacket_lengths(picture, precinct, packet):
+    start, _ = picture.precincts[precinct].packets[packet]
+    long_headers = picture.config.long_headers
+    value = int.from_bytes(picture.data[start:start + model.packet_header_bytes(long_headers)], "big")
+    total = 8 * model.packet_header_bytes(long_headers)
+    data_width, count_width, sign_width = model.packet_field_widths(long_headers)
+    data = (value >> (total - 1 - data_width)) & ((1 << data_width) - 1)
+    count = (value >> (total - 1 - data_width - count_width)) & ((1 << count_width) - 1)
+    sign = (value >> (total - 1 - data_width - count_width - sign_width)) & ((1 << sign_width) - 1)
+    encoded = picture.precincts[precinct]
+    bands = model.packet_bands(picture.config.nlx, packet)
+    coded = [] if encoded.raw[packet] else [band for band in bands if encoded.significance[band]]
+    groups = model.band_groups(picture.config.width, picture.config.nlx)
+    return model.significance_bytes(groups, coded), count, data, sign
+
+
+# files
+
+def stream_lines(case, result):
+    lines = []
+    gaps = iter(result.gaps)
+    for item in case.items:
+        if isinstance(item, model.Gap):
+            status, drops = next(gaps)
+            value = (STREAM_GAP << 72) | item.cycles | (item.action << 16) | (status << 24) | (drops << 32)
+        else:
+            value = (int(item.last) << 72) | ((item.keep & 0xFF) << 64) | int.from_bytes(item.data, "little")
+        lines.append(f"{value:019x}")
+    lines.append(f"{STREAM_END << 72:019x}")
+    return lines
+
+
+def expect_lines(result):
+    lines = []
+    for precinct in result.precincts:
+        for job in precinct.jobs:
+            overrun_index = NO_OVERRUN if job.overrun is None else job.overrun
+            record = (RECORD_JOB << 96) | ((precinct.number & 7) << 93) | (job.packet << 91) \
+                | ((precinct.slice_sequence & 0xFF) << 83) | ((precinct.slice_index & 0xFFFF) << 67) \
+                | ((precinct.picture_count & 0xFFFF) << 51) | (int(precinct.first_slice) << 50) \
+                | (int(precinct.droppable) << 49) | (len(job.groups) << 40) | (overrun_index << 31) \
+                | ((precinct.segment & 0xF) << 27)
+            lines.append(f"{record:025x}")
+            for tag, data in job.groups:
+                lines.append(f"{(RECORD_GROUP << 96) | (tag << 64) | data:025x}")
+    end = (RECORD_END << 96) | result.status | (result.drops << 8) | (result.tail_status << 16) \
+        | (result.tail_drops << 24)
+    lines.append(f"{end:025x}")
+    return lines
+
+
+def check(case, result):
+    problems = list(result.notes)
+    for resume in result.resumes:
+        if resume not in case.markers:
+            problems.append(f"skip resumed at {resume}, which is not a marker that was written")
+    decoded = {precinct.origin: precinct for precinct in result.precincts}
+    for origins, picture in case.pictures:
+        for fault in picture.config.faults:
+            if fault.kind != "overrun":
+                continue
+            job = decoded[origins[fault.precinct]].jobs[fault.packet]
+            if job.overrun is None or not 0 < job.overrun < len(job.groups):
+                problems.append(f"overrun of precinct {fault.precinct} starts at {job.overrun}")
+    expected = EXPECTED[case.name]
+    if (result.status, result.drops) != expected:
+        problems.append(f"STATUS 0x{result.status:02x} DROPS {result.drops}, designed {expected}")
+    if problems:
+        raise AssertionError(f"{case.name}: " + "; ".join(problems))
+
+
+def build(case):
+    result = model.decode(case.items)
+    check(case, result)
+    return stream_lines(case, result), expect_lines(result), result
+
+
+def summary_row(case, stream, expect, result):
+    beats = sum(1 for item in case.items if isinstance(item, model.Beat))
+    groups = sum(len(job.groups) for precinct in result.precincts for job in precinct.jobs)
+    gap_cycles = sum(item.cycles for item in case.items if isinstance(item, model.Gap))
+    return (case.name, beats, len(case.pictures), len(result.precincts), groups, len(stream), len(expect),
+            gap_cycles, f"0x{result.status:02x}", result.drops)
+
+
+README_HEAD = """\
+Bench cases
+===========
+
+The files in this folder are generated by ``model/make_cases.py`` from fixed
+seeds and are not edited by hand. They are written again by::
+
+    python3 model/make_cases.py
+
+and ``tests/test_model.py`` fails when they differ from what the script gives.
+The script encodes each codestream with ``model/xsfe_encode.py``, decodes it with
+the reference model ``model/xsfe_model.py``, and refuses to write a case whose
+outcome differs from the one that it was designed for.
+
+Each run ``NAME`` of the testbench reads two files with ``$readmemh``. Every line
+holds one hex word of fixed width.
+
+Stream file
+-----------
+
+``NAME.stream.hex`` holds one line of 19 hex digits (76 bits) a beat, in order.
+
+=======  ===============================================================
+bits     content
+=======  ===============================================================
+75:72    kind: ``0`` beat, ``1`` beat with ``cs_tlast``, ``8`` gap,
+         ``F`` end of the stream
+71:64    ``cs_tkeep`` of a beat
+63:0     ``cs_tdata`` of a beat, byte 0 of the beat in bits 7:0
+=======  ===============================================================
+
+A gap holds ``cs_tvalid`` low for at least the given cycles, after the beat
+before it has been taken. Its data field holds:
+
+=======  ===============================================================
+bits     content
+=======  ===============================================================
+15:0     cycles
+23:16    action that the bench takes: ``0`` none (register accesses may
+         be made), ``1`` write ``CONTROL`` FLUSH, ``2`` core reset,
+         ``3`` ring reset
+31:24    ``STATUS`` bits 4:0 that the stream sets between the previous gap
+         (or the start) and this one
+39:32    precincts dropped by errors in the same stretch
+=======  ===============================================================
+
+The stream before a gap is fully parsed only once the lanes have room for it, so
+the bench reads ``STATUS`` and ``DROPS`` near the end of a gap. A beat with
+``cs_tkeep`` other than all ones and no ``cs_tlast`` is an intended error, and
+its data still holds the bytes of the codestream.
+
+Expectation file
+----------------
+
+``NAME.expect.hex`` holds one line of 25 hex digits (100 bits) a record. Jobs
+are listed in codestream order, four a precinct, each followed by its code
+groups.
+
+Job record (bits 99:96 = ``1``):
+
+=======  ===============================================================
+bits     content
+=======  ===============================================================
+95:93    precinct number modulo 8
+92:91    packet
+90:83    slice sequence number, counting accepted slice headers since
+         reset from 0 (a flush does not restart it)
+82:67    slice index ``Yslh``
+66:51    picture count
+50       first slice of its picture
+49       droppable: the bench accepts any prefix of the groups, none and
+         all included
+48:40    code groups that follow
+39:31    index of the first group with the overrun tag, ``1FF`` for none
+30:27    stream stretch: the number of gap lines before the precinct
+26:0     0
+=======  ===============================================================
+
+Code group (bits 99:96 = ``0``): bits 79:64 hold the tag and bits 63:0 the data,
+as the lane port shows them. From the overrun index on, the data is not defined
+and only the tag is compared.
+
+End record (bits 99:96 = ``2``):
+
+=======  ===============================================================
+bits     content
+=======  ===============================================================
+7:0      ``STATUS`` bits 4:0 at the end, since the last core reset
+15:8     ``DROPS`` at the end, since the last core reset
+23:16    ``STATUS`` bits 4:0 set after the last gap
+31:24    precincts dropped by errors after the last gap
+=======  ===============================================================
+
+A precinct dropped by an error is droppable, and so is a packet of it that was
+not complete when the error was found, which is listed with no groups. A flush
+or a core reset makes droppable every precinct after the previous gap, at most
+the last twelve, because only those can still hold a precinct table entry or
+wait in the input.
+
+Cases
+-----
+
+Precincts are counted from 0 within their picture, and slices likewise.
+"""
+
+
+def write_readme(directory, cases, rows):
+    lines = [README_HEAD]
+    header = ("case", "beats", "codestreams", "precincts", "groups", "stream lines", "expect lines",
+              "gap cycles", "STATUS", "DROPS")
+    table = [header] + [tuple(str(value) for value in row) for row in rows]
+    widths = [max(len(row[column]) for row in table) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines.append(rule)
+    for index, row in enumerate(table):
+        lines.append("  ".join(value.ljust(widths[column]) for column, value in enumerate(row)).rstrip())
+        if index == 0:
+            lines.append(rule)
+    lines.append(rule)
+    lines.append("")
+    for case in cases:
+        lines.append(textwrap.fill(f"``{case.name}``: {case.summary}", width=79))
+        lines.append("")
+    with open(os.path.join(directory, "README.rst"), "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def generate(directory):
+    os.makedirs(directory, exist_ok=True)
+    cases = []
+    rows = []
+    for run in RUNS:
+        case = run()
+        stream, expect, result = build(case)
+        for suffix, lines in (("stream", stream), ("expect", expect)):
+            with open(os.path.join(directory, f"{case.name}.{suffix}.hex"), "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+        cases.append(case)
+        rows.append(summary_row(case, stream, expect, result))
+    write_readme(directory, cases, rows)
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--output", default=CASES_DIRECTORY)
+    arguments = parser.parse_args()
+    for row in generate(arguments.output):
+        print(" ".join(str(value) for value in row))
+
+
+if __name__ == "__main__":
+    main()
