@@ -49,7 +49,9 @@ that breaks these rules is an error (``STATUS`` bit TRUNCATED), and the
 precinct under way is dropped as the specification describes (Otranto-XSFE
 specification, Errors and recovery).
 
-``cs_tready`` is low during a core reset and in the first cycle after it. It
+``cs_tready`` is low during a core reset. The reset synchronizer releases the
+core logic at the second rising edge of ``clk_core`` after ``rst_core_n``
+rises, and ``cs_tready`` may rise at the third. It
 falls when the bank groups have no room for the next packet, which is the
 normal way for the block to hold back a stream that it can't decode at the
 input's rate.
@@ -142,7 +144,9 @@ once the core has performed it, or ERROR if it ended with an error. The node
 is idle again after it has answered DONE or ERROR. A frame with another
 command or register address is answered BUSY while an access is outstanding or
 unreported. An access usually completes within six ring cycles of its first
-frame. A frame that is cut short is forwarded as it came and not acted on.
+frame. A frame that is cut short is not acted on. Its bytes pass as the node
+had begun to answer them, so a poll of a completed read that is cut after
+byte 2 leaves with the read data in byte 2 and its status byte missing.
 
 Registers
 ---------
@@ -217,8 +221,8 @@ Resets
 A core reset (``rst_core_n`` low) clears the parser, the precinct table, the
 bank groups' pointers, the lanes, the line store's progress counts and the
 registers to their reset values. It holds ``cs_tready`` and every
-``lane_valid`` low from the reset's assertion until the first cycle after its
-synchronized release. The ring keeps forwarding frames, and an access to this
+``lane_valid`` low from the reset's assertion up to the third rising edge of
+``clk_core`` after ``rst_core_n`` rises. The ring keeps forwarding frames, and an access to this
 node is answered ERROR. The core's ready level stays low after the release
 until the core has seen the ring's request low, so an access that was
 outstanding when the core reset is answered ERROR on its next poll, however

@@ -71,7 +71,11 @@ other           main header only: skipped by its length (CAP, COM and others)
 ======  ======  =============================================================
 
 The main header runs from SOC to the first SLH and must hold PIH, then CDT,
-then WGT, with skipped segments anywhere between them. Each SLH is followed by
+then WGT, with skipped segments anywhere between SOC and the first SLH. A PIH,
+CDT or SLH length other than 26, 4 and 4 is a HEADER error. SOC, EOC or a
+second PIH, CDT or WGT inside the main header is a MARKER error. Any error in
+the main header makes the picture header invalid until the next main header
+without errors, and only such headers count in the picture count. Each SLH is followed by
 ``min(Hsl, remaining)`` precincts, where ``remaining`` counts the picture's
 ``ceil(Hf / 2)`` precincts not yet sent. After the last precinct of a slice the
 next marker must be SLH, or EOC after the picture's last slice. ``cs_tlast``
@@ -108,7 +112,7 @@ Rm       2     0
 
 CDT must have length 4 and hold ``B[0]`` = 12, ``sx`` = 1 and ``sy`` = 1.
 WGT must have length ``2 + 2 * (Nlx + 3)`` and holds ``G[b]`` then ``P[b]``,
-one byte each, for every band in order.
+one byte each, band by band in order.
 
 A precinct starts with its header: ``Lprc`` (24 bits, the bytes of its four
 packets that follow the header, padding included), ``Q`` (8), ``R`` (8), and
@@ -199,16 +203,25 @@ A packet's words are counted with each subpacket rounded up to whole words.
 Dropping a precinct aborts its running jobs, discards its queued and partly
 written packets, and returns their words and its line-store slot. Older
 precincts are complete and are decoded to the end. The dropped precinct's
-number is given to the next precinct. The parser then skips bytes
-until the next SLH, which may follow a new SOC and main header. An error in a
-picture header drops everything until a main header without errors. Because
+number is given to the next precinct. An error found in a precinct's own
+header (``Lprc`` over 6144, or vertical prediction in a slice's first
+precinct) drops that precinct in the same way, and every dropped precinct
+counts once in ``DROPS``. The parser then scans the bytes for the next SLH
+marker (0xFF20), or SOC (0xFF10), which starts a new main header. While the
+picture header is invalid only SOC ends the scan. ``cs_tlast`` during the scan
+is not an error.
+
+A beat whose ``cs_tkeep`` is not all ones without ``cs_tlast`` is discarded. A
+``cs_tlast`` beat whose kept bytes are not a run from bit 0 ends the
+codestream with TRUNCATED. ``cs_tlast`` inside a main header makes that header
+invalid. Because
 the first precinct of a slice never predicts vertically, nothing waits on
 counts of the dropped precinct.
 
 A flush (``CONTROL`` bit 0) drops every precinct that is buffered or running,
 of every slice, clears every lane's end-of-subpacket flag, and resumes at the
 next SLH that has not yet been parsed. Precinct numbers start again at 0, as
-after a reset. A beat that a lane already presents is still held until it is
+after a reset, and the slice sequence number goes on counting. A beat that a lane already presents is still held until it is
 taken, as the port rules require.
 
 Each lane marks where old and new data meet with a header beat: before the
@@ -239,7 +252,7 @@ precinct index of the tag and the line-store slot.
 
 Dispatch hands jobs to free enabled lanes, oldest precinct first and packet
 order within it, round-robin over the free lanes. Precinct N is dispatched only
-when every job of precinct N-3 is done. So at most three precincts run at
+when every job of precinct N-3 and of every older precinct is done. So at most three precincts run at
 once, twelve jobs in all, and the slot of precinct N-4, which only N-3 read
 as its line above, is free for N. Dispatch keeps a table of eight precinct
 entries indexed by ``N mod 8``. The front end opens a precinct only when an
@@ -300,17 +313,21 @@ field group a cycle. Subpacket bytes go straight to the splitter, 8 a cycle.
 Splitter and banks
 ~~~~~~~~~~~~~~~~~~
 
-The splitter packs subpacket bytes into 32-bit words and writes up to two words
-a cycle, to two different banks of the packet's group. The write pointer moves
+The splitter packs subpacket bytes into 32-bit words and writes up to three
+words a cycle, each to a different bank of the packet's group (three only
+where a subpacket ends). The write pointer moves
 over the three banks in turn. Each bank wrapper registers the write enable,
 row and data in the macro's channel one cycle before the macro's clock edge.
 
 From the accepted beat that holds a packet's last byte to the lane's first
-registered fetch request there are exactly 6 cycles when a lane is free and
-nothing is queued: ingress register, FIFO and window, splitter word register,
-bank write register with the job offered to dispatch, dispatch assignment, and
-the lane's request register. The bench subtracts these 6 cycles from what it
-sees at the ports to give the fetch latency.
+registered fetch request there are exactly 6 cycles when a lane is free, the
+front end has nothing else queued, and no other subpacket or header starts in
+that beat: ingress register, FIFO and window, splitter word register, bank
+write register with the job offered to dispatch, dispatch assignment, and the
+lane's request register. Each subpacket or header that starts in that beat
+adds a cycle. The bench's fetch case meets these conditions, and the bench
+subtracts the 6 cycles from what it sees at the ports to give the fetch
+latency.
 
 Fetch path
 ~~~~~~~~~~
@@ -399,8 +416,13 @@ given in the interface description (Otranto-XSFE interface, Resets). No port
 accepts a transfer while the logic behind it is in reset.
 
 Root clock gates stand for each lane, the crossbar with dispatch, the
-splitter, the header decoder and the macro branch. A lane's gate is on while it
-holds or is offered a job, or presents a beat. The ingress, the parser's marker
+splitter, the header decoder and the macro branch (the banks and the line
+store). Each gate opens on its unit's busy level or on an event that the unit
+must see, such as a job offered to a lane, a fetch request or a bank write,
+and stays open for 3 cycles after the last such cycle, which covers the
+macro read path and the short pipelines that finish after a busy level falls.
+Every gate is open during a core reset and for 3 cycles after it, so each
+unit leaves reset with its ready levels set. The ingress, the parser's marker
 logic, the register file and the reset synchronizers stay on the free branch.
 
 Floorplan
@@ -571,6 +593,12 @@ signal                      width    meaning
 ``slot_clear``,             1, 2     dispatch gives slot s to a new precinct
 ``slot_clear_slot``
 ==========================  =======  =============================================
+
+Ring node to register file: ``ring_request`` (level), ``ring_write``,
+``ring_address`` and ``ring_write_data`` (held, no reset), and back
+``core_acknowledge`` and ``core_ready`` (levels) and ``core_read_data``
+(held). The register file's request synchronizer gives a false 0 for two
+cycles after a core reset, so the core arms only after it holds real samples.
 
 Register file to the rest (levels unless noted): ``flush`` (pulse),
 ``lane_enable`` (8), and from the rest to the register file the error pulses

@@ -1,0 +1,71 @@
+module lane_stream_buffer #(
+  parameter int SLOTS = 3,
+  parameter int VIEW = 32
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     clear,
+  input  logic                     push,
+  input  logic [31:0]              push_data,
+  input  logic                     advance,
+  input  logic [5:0]               consume,
+  output logic [VIEW-1:0]          view,
+  output logic [4:0]               pointer,
+  output logic [$clog2(SLOTS+1)-1:0] words
+);
+
+  localparam int SPAN = (VIEW + 62) / 32;
+  localparam int COUNT_WIDTH = $clog2(SLOTS + 1);
+
+  // empty slots hold ones, so a unary code never finds its end in bits that are not there
+  logic [SLOTS-1:0][31:0] slot;
+  logic [SLOTS+2:0][31:0] filled;
+  logic [6:0]             total;
+  logic [1:0]             pops;
+  logic [32*SPAN-1:0]     joined;
+
+  // view from the bit pointer
+  always_comb begin
+    for (int i = 0; i < SPAN; i++) begin
+      joined[32*(SPAN-i)-1 -: 32] = slot[i];
+    end
+  end
+
+  assign view = VIEW'((joined << pointer) >> (32 * SPAN - VIEW));
+
+  // consumption
+  assign total = {2'b00, pointer} + (advance ? {1'b0, consume} : 7'd0);
+  assign pops = total[6:5];
+
+  // arriving word lands behind the held words, then the array moves down by the words used up
+  always_comb begin
+    for (int i = 0; i < SLOTS + 3; i++) begin
+      filled[i] = '1;
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      filled[i] = slot[i];
+      if (push && COUNT_WIDTH'(i) == words) begin
+        filled[i] = push_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= '1;
+      pointer <= '0;
+      words <= '0;
+    end else if (clear) begin
+      slot <= '1;
+      pointer <= '0;
+      words <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        slot[i] <= filled[i + int'(pops)];
+      end
+      pointer <= total[4:0];
+      words <= words + COUNT_WIDTH'(push) - COUNT_WIDTH'(pops);
+    end
+  end
+
+endmodule
