@@ -81,12 +81,28 @@ def idle():
 
 
 def fetch():
-    picture = encode.encode(PictureConfig(width=64, height=2, nlx=5, slice_height=1, raw="never",
-                                          bits_per_sample=6.0, significance=1.0, seed=3))
-    subpackets = _subpacket_lengths(picture, 0, 0)
-    if not all(subpackets):
-        raise AssertionError(f"fetch case needs four non-empty subpackets, got {subpackets}")
-    return Case("fetch", "One precinct 64 samples wide whose packet 0 has all four subpackets.").add(picture)
+    # the first code group's bits lie in the first word of each subpacket, and the stream pauses before the
+    # beat that completes packet 0, so that the front end is idle when that beat arrives
+    for seed in range(3, 200):
+        picture = encode.encode(PictureConfig(width=256, height=2, nlx=5, slice_height=1, raw="never",
+                                              bits_per_sample=3.0, significance=1.0, seed=seed))
+        precinct = picture.precincts[0]
+        data_bits = 4 * (precinct.counts[0][0] - precinct.truncation[0])
+        lengths = _subpacket_lengths(picture, 0, 0)
+        _, stop = precinct.packets[0]
+        # nothing else starts in the beat that completes packet 0: the sign subpacket starts in an earlier
+        # beat and packet 1 in the next one
+        sign_start = stop - lengths[3]
+        quiet_beat = stop % 8 == 0 and sign_start // 8 < (stop - 1) // 8
+        if all(lengths) and 0 < data_bits <= 32 and quiet_beat:
+            break
+    else:
+        raise AssertionError("no seed gives a fetch case whose first group fits one word a stream")
+    _, stop = picture.precincts[0].packets[0]
+    last_beat = (stop - 1) // 8
+    return Case("fetch", "One precinct 256 samples wide whose packet 0 has all four subpackets and whose first "
+                "code group fits the first word of each, with a pause before the beat that completes "
+                "packet 0, in which nothing else starts.").add(picture, gaps=((last_beat, model.Gap(40, model.PAUSE)),))
 
 
 def backpressure():
