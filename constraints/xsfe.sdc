@@ -1,0 +1,110 @@
+source /opt/signoff/sdc.tcl
+
+# sign-off names the mode in SIGNOFF_MODE; the layout flow leaves it unset, so that scan_en and scan_mode stay
+# free and both the functional and the shift paths are timed and repaired at the core period
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set timing_mode $::env(SIGNOFF_MODE)
+} elseif {![info exists timing_mode]} {
+    set timing_mode implementation
+}
+
+# clk_core
+set core_period [expr {$timing_mode eq "shift" ? 40.0 : 6.45}]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 0.2 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# clk_ring
+set ring_period 40.0
+create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
+set_clock_uncertainty -setup 0.2 [get_clocks clk_ring]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_ring]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# test mode
+if {$timing_mode eq "func"} {
+    # functional operation: the chains capture and the reset synchronizers are in use
+    set_case_analysis 0 [get_ports scan_en]
+    # functional operation: the reset bypass is off
+    set_case_analysis 0 [get_ports scan_mode]
+} elseif {$timing_mode eq "shift"} {
+    # scan shift: every chain shifts and every clock gate is forced open
+    set_case_analysis 1 [get_ports scan_en]
+    # scan shift: the raw reset ports reach the flops past their synchronizers
+    set_case_analysis 1 [get_ports scan_mode]
+} else {
+    # scan_mode changes only between tests, and both modes hold it: the flow times the reset bypass behind it,
+    # not its own changes
+    set_false_path -from [get_ports scan_mode]
+    # scan_en changes between shift and capture of the 40 ns test clock, so the flow gives it six core periods
+    set_multicycle_path -setup 6 -from [get_ports scan_en]
+    set_multicycle_path -hold 5 -from [get_ports scan_en]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [get_ports {cs_tready lane_valid* lane_last* lane_data* lane_tag*}]
+set_load 0.030 [get_ports {ring_out_data* ring_out_valid scan_out*}]
+
+set core_outside [at_mean_arrival clk_core]
+set ring_outside [at_mean_arrival clk_ring]
+
+# codestream
+set codestream_inputs [get_ports {cs_tdata* cs_tkeep* cs_tvalid cs_tlast}]
+set_input_delay {*}$core_outside -max 2.9 $codestream_inputs
+set_input_delay {*}$core_outside -min 0.0 $codestream_inputs
+set_output_delay {*}$core_outside -max 2.9 [get_ports cs_tready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports cs_tready]
+
+# lanes
+set lane_outputs [get_ports {lane_valid* lane_last* lane_data* lane_tag*}]
+set_input_delay {*}$core_outside -max 2.6 [get_ports lane_ready*]
+set_input_delay {*}$core_outside -min 0.0 [get_ports lane_ready*]
+set_output_delay {*}$core_outside -max 2.6 $lane_outputs
+set_output_delay {*}$core_outside -min 0.0 $lane_outputs
+
+# register ring
+set ring_inputs [get_ports {ring_in_data* ring_in_valid}]
+set ring_outputs [get_ports {ring_out_data* ring_out_valid}]
+set_input_delay {*}$ring_outside -max 20.0 $ring_inputs
+set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
+set_output_delay {*}$ring_outside -max 20.0 $ring_outputs
+set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
+
+# scan, at half the period of each chain's clock
+set core_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+    scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+    scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+set_input_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] [get_ports {scan_in[16]}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[16]}]
+set_output_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] [get_ports {scan_out[16]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[16]}]
+
+# resets
+# rst_core_n and rst_ring_n are asynchronous and are released through two-stage synchronizers, so each is bounded
+# to one core period and has no hold check
+set_max_delay 6.45 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+
+# ring handshake
+# the only paths between the clocks are the request, acknowledge and core-ready levels into sync_2ff and the held
+# address, data, command and read-data registers that those levels qualify; each is bounded to one core period
+set_max_delay 6.45 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay 6.45 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# the same crossings: the synchronizers and the qualifying levels make hold between the clocks meaningless
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

@@ -1,0 +1,92 @@
+# design
+set design xsfe
+set build_dir build/xsfe
+set netlist $build_dir/synth/xsfe.v
+set sdc_file constraints/xsfe.sdc
+
+# kit: cells and technology as the flow's platform has them, which sign-off reads too
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set memory_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set memory_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set memory_lef $memory_dir/lef/$memory_master.lef
+set corners {slow fast}
+set libraries(slow) [list \
+    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $memory_dir/lib/${memory_master}_slow_1p08V_125C.lib]
+# the memory has no fast view at -40 C, so its -55 C view stands in
+set libraries(fast) [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $memory_dir/lib/${memory_master}_fast_1p32V_m55C.lib]
+set rc_file $platform_dir/setRC.tcl
+set site CoreSite
+set tie_low {sg13g2_tielo L_LO}
+set tie_high {sg13g2_tiehi L_HI}
+set clock_gate_cell sg13g2_slgcp_1
+set buffer_cells {sg13g2_buf_* sg13g2_dlygate4sd*}
+set inverter_cells sg13g2_inv_*
+
+# routing
+set signal_layers Metal2-Metal5
+set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# floorplan
+set utilization 0.62
+set aspect_ratio 1.5
+# core margins keep the core on the site grid in x and on the row grid in y
+set core_margin_x 10.08
+set core_margin_y 11.34
+set west_strip_width 400.0
+set macro_channel 80.0
+set macro_back_gap 20.0
+set macro_halo 4.0
+set memory_clock_pins {[AB]_CLK}
+set channel_reach 30.0
+set bank_pattern *u_banks*gen_bank*
+set line_memory_pattern *u_line_store*gen_memory*
+set plain_flops {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set west_pins {cs_tdata* cs_tkeep* cs_tvalid cs_tlast cs_tready}
+set west_pin_span 400.0
+set lane_pins {lane_valid lane_last lane_ready lane_data lane_tag}
+set lane_pin_widths {1 1 1 64 16}
+
+# power grid
+set rail_width 0.44
+# Metal5 straps over the rows stay under 1.4 um and run midway between two rails: a wider strap needs two
+# cuts in each via, and the grid builder then leaves the rails beside it without their stacks up to TopMetal1
+set metal5_strap_width 1.2
+set metal5_strap_pitch_rows 16
+set metal5_strap_first_row 2
+# each macro gets its own Metal5 pairs every 30 um, so that VDD crosses the VDD! pins in the third of the
+# macro nearest its pin edge, whichever way the macro is mirrored
+set memory_strap_width 2.2
+set memory_strap_pitch 30.0
+set memory_strap_offset 5.0
+set topmetal1_strap_width 2.2
+set topmetal1_strap_pitch 75.6
+set topmetal1_strap_offset 13.6
+
+# scan
+set scan_flop sg13g2_sdfrbp_1
+set core_chain_count 16
+set ring_chain_port 16
+set synchronizer_first_stage *.stage1*
+
+# placement
+set place_density 0.70
+
+# spares
+set spare_share 0.025
+set spare_cluster {sg13g2_sdfrbp_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_mux2_1 1 sg13g2_inv_1 2}
+set spare_stall_net fetch_stall
+set spare_stall_distance 80.0
+
+# reports
+set report_path_count 20

@@ -1,0 +1,350 @@
+source flow/settings.tcl
+
+set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$build_dir/scan.def"}]
+set placed_def [expr {[info exists ::env(PLACED_DEF)] ? $::env(PLACED_DEF) : "$build_dir/placed.def"}]
+set failures 0
+proc check {name passed detail} {
+    puts [format "%-4s %-14s %s" [expr {$passed ? "ok" : "FAIL"}] $name $detail]
+    if {!$passed} {
+        incr ::failures
+    }
+}
+proc microns {value} {
+    expr {$value / double($::dbu)}
+}
+proc near {value target tolerance} {
+    expr {abs($value - $target) <= $tolerance}
+}
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $memory_lef
+read_def $placed_def
+set database [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# outline and utilization of the scan-inserted netlist, as the floorplan sized it
+set area 0.0
+set file [open $floorplan_def]
+set inside 0
+while {[gets $file line] >= 0} {
+    if {[regexp {^COMPONENTS } $line]} {
+        set inside 1
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+        break
+    } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+        set master [$database findMaster $master_name]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+}
+close $file
+set used [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
+check utilization [near $used [expr {100.0 * $utilization}] 1.0] [format "%.2f %% at the floorplan" $used]
+set aspect [expr {double([$core dy]) / [$core dx]}]
+check aspect [near $aspect $aspect_ratio 0.01] \
+    [format "%.3f, core %.2f x %.2f um" $aspect [microns [$core dx]] [microns [$core dy]]]
+
+# macro column: one x, facing pairs with the lower one mirrored, 80 um channels, 20 um between backs
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [list [[$inst getBBox] yMin] $inst]
+    }
+}
+set macros [lmap entry [lsort -integer -index 0 $macros] {lindex $entry 1}]
+set wrong {}
+foreach inst $macros orientation [lrepeat [expr {[llength $macros] / 2}] MX R0] {
+    if {[$inst getOrient] ne $orientation} {
+        lappend wrong "[$inst getName] [$inst getOrient]"
+    }
+}
+check orientation [expr {[llength $macros] == 14 && [llength $wrong] == 0}] \
+    "[llength $macros] macros, MX below R0 in each pair; wrong: [join $wrong {, }]"
+set columns [lsort -unique [lmap inst $macros {[$inst getBBox] xMin}]]
+check column [expr {[llength $columns] == 1}] "west edges at [lmap x $columns {microns $x}] um"
+set channels {}
+set backs {}
+for {set index 1} {$index < [llength $macros]} {incr index} {
+    set gap [microns [expr {[[[lindex $macros $index] getBBox] yMin] - [[[lindex $macros $index-1] getBBox] yMax]}]]
+    if {$index % 2} {
+        lappend channels $gap
+    } else {
+        lappend backs $gap
+    }
+}
+check channels [expr {[llength [lsearch -all -not -exact [lmap gap $channels {near $gap $macro_channel 0.01}] 1]] == 0}] \
+    "[lsort -unique $channels] um between pin edges"
+check backs [expr {[llength [lsearch -all -not -exact [lmap gap $backs {near $gap $macro_back_gap 0.01}] 1]] == 0}] \
+    "[lsort -unique $backs] um between backs"
+set middle [lrange $macros 6 7]
+check line_memories [expr {[llength [lsearch -all -not [lmap inst $middle {$inst getName}] $line_memory_pattern]] == 0}] \
+    "middle pair [lmap inst $middle {$inst getName}]"
+
+# keep-outs: a blockage over each gap between backs, no row or cell within a macro's halo
+set uncovered 0
+for {set index 2} {$index < [llength $macros]} {incr index 2} {
+    set low [[[lindex $macros $index-1] getBBox] yMax]
+    set high [[[lindex $macros $index] getBBox] yMin]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box yMin] <= $low && [$box yMax] >= $high \
+            && [$box xMin] <= [[[lindex $macros $index] getBBox] xMin] && [$box xMax] >= [[[lindex $macros $index] getBBox] xMax]} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        incr uncovered
+    }
+}
+check blockages [expr {$uncovered == 0}] "[expr {[llength $macros] / 2 - 1 - $uncovered}] of [expr {[llength $macros] / 2 - 1}] gaps blocked"
+set halo [expr {round($macro_halo * $dbu) - 1}]
+set intruders 0
+foreach macro $macros {
+    set box [$macro getBBox]
+    set lx [expr {[$box xMin] - $halo}]
+    set ly [expr {[$box yMin] - $halo}]
+    set ux [expr {[$box xMax] + $halo}]
+    set uy [expr {[$box yMax] + $halo}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < $ux && [$row_box xMax] > $lx && [$row_box yMin] < $uy && [$row_box yMax] > $ly} {
+            incr intruders
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set macro_box [$macro getBBox]
+        if {[$box xMin] < [$macro_box xMax] + $halo && [$box xMax] > [$macro_box xMin] - $halo \
+            && [$box yMin] < [$macro_box yMax] + $halo && [$box yMax] > [$macro_box yMin] - $halo} {
+            incr intruders
+        }
+    }
+}
+check halos [expr {$intruders == 0}] "$intruders rows or cells within $macro_halo um of a macro"
+
+# pin sides: codestream and core clock west at mid-height, each lane's port east level with its lane, the rest south
+set lanes [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] lane_valid*]]
+set band [expr {double([$core dy]) / $lanes}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+set misplaced {}
+set layers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set box [$bterm getBBox]
+    foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+            lappend layers [[$shape getTechLayer] getName]
+        }
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set side [expr {[$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" : \
+        [$box yMin] == [$die yMin] ? "south" : [$box yMax] == [$die yMax] ? "north" : "inside"}]
+    if {$name eq "clk_core" || [string match cs_* $name]} {
+        set good [expr {$side eq "west" && abs($y - $middle_y) <= $west_pin_span * $dbu / 2}]
+    } elseif {[regexp {^lane_(\w+)\[(\d+)\]$} $name -> port bit]} {
+        set lane [expr {$bit / [lindex $lane_pin_widths [lsearch $lane_pins lane_$port]]}]
+        set top [expr {[$core yMax] - $lane * $band}]
+        set good [expr {$side eq "east" && $y <= $top && $y >= $top - $band}]
+    } else {
+        set good [expr {$side eq "south"}]
+    }
+    if {!$good} {
+        lappend misplaced "$name ($side)"
+    }
+}
+check pins [expr {[llength $misplaced] == 0}] "[llength [$block getBTerms]] ports; misplaced: [lrange $misplaced 0 9]"
+
+# routing layers
+set allowed [lmap layer $routing_layers {string tolower $layer}]
+lassign [split $signal_layers -] lowest highest
+set outside {}
+foreach layer [concat [lsort -unique $layers] [list $lowest $highest]] {
+    if {[string tolower $layer] ni $allowed} {
+        lappend outside $layer
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    foreach shape [[$net getWire] getShapes] {
+        if {![$shape isVia] && [string tolower [[$shape getTechLayer] getName]] ni $allowed} {
+            lappend outside "[$net getName] on [[$shape getTechLayer] getName]"
+        }
+    }
+}
+check layers [expr {[llength $outside] == 0}] "signals $signal_layers, pins on [lsort -unique $layers]; outside: [lrange $outside 0 4]"
+
+# scan chains: traced from each scan_in through buffers, SCD and Q to its scan_out
+proc clock_port {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ?
+        }
+        set cell [$driver getInst]
+        if {[[$cell getMaster] getName] eq $::clock_gate_cell} {
+            set net [[$cell findITerm CLK] getNet]
+        } else {
+            set inputs [lsearch -all -inline -not [lmap iterm [$cell getITerms] \
+                {expr {[$iterm isInputSignal] ? [$iterm getNet] : "NULL"}}] NULL]
+            if {[llength $inputs] != 1} {
+                return ?
+            }
+            set net [lindex $inputs 0]
+        }
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+proc buffer {master_name} {
+    foreach pattern $::buffer_cells {
+        if {[string match $pattern $master_name]} {
+            return 1
+        }
+    }
+    return 0
+}
+# the scan inputs and scan outputs that a net reaches through buffers and inverter pairs
+proc next_stops {net} {
+    set stops {}
+    set nets [list $net 0]
+    while {[llength $nets]} {
+        set nets [lassign $nets net inverted]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend stops [list port [$bterm getName] $inverted]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [$iterm getInst]
+            set master [$cell getMaster]
+            if {[$master findMTerm SCD] ne "NULL"} {
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    lappend stops [list flop $cell $inverted]
+                }
+            } elseif {[buffer [$master getName]] || [string match $::inverter_cells [$master getName]]} {
+                foreach output [$cell getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet] [expr {$inverted ^ [string match $::inverter_cells [$master getName]]}]
+                    }
+                }
+            }
+        }
+    }
+    return $stops
+}
+# flop data pins that a net reaches through buffers, as {pin flop} pairs
+proc next_data {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set cell [$iterm getInst]
+        if {[buffer [[$cell getMaster] getName]]} {
+            lappend pins {*}[next_data [[$cell findITerm X] getNet]]
+        } elseif {[[$cell getMaster] findMTerm SCD] ne "NULL"} {
+            lappend pins [list [[$iterm getMTerm] getName] $cell]
+        }
+    }
+    return $pins
+}
+set chained 0
+set lengths {}
+set broken {}
+for {set chain 0} {$chain <= $ring_chain_port} {incr chain} {
+    set stops [next_stops [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set length 0
+    set domains {}
+    set last ""
+    while {[llength $stops] == 1 && [lindex $stops 0 0] eq "flop" && ![lindex $stops 0 2]} {
+        if {$last ne ""} {
+            set successor([$last getName]) [[lindex $stops 0 1] getName]
+        }
+        set last [lindex $stops 0 1]
+        lappend domains [clock_port [[$last findITerm CLK] getNet]]
+        incr length
+        set stops [next_stops [[$last findITerm Q] getNet]]
+    }
+    set domains [lsort -unique $domains]
+    set domain [expr {$chain < $core_chain_count ? "clk_core" : "clk_ring"}]
+    if {$stops ne [list [list port "scan_out\[$chain\]" 0]]} {
+        lappend broken "$chain does not reach its scan_out"
+    } elseif {$domains ne [list $domain]} {
+        lappend broken "$chain is clocked by $domains"
+    } elseif {[string match $synchronizer_first_stage [$last getName]]} {
+        lappend broken "$chain ends on [$last getName]"
+    }
+    lappend lengths $length
+    incr chained $length
+}
+set flops 0
+set plain {}
+set synchronizers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm SCD] ne "NULL"} {
+        incr flops
+        if {[string match $synchronizer_first_stage [$inst getName]]} {
+            lappend synchronizers $inst
+        }
+    } elseif {[$master findMTerm CLK] ne "NULL" && [$master getName] ne $clock_gate_cell && ![$master isBlock]} {
+        lappend plain [$inst getName]
+    }
+}
+foreach inst $synchronizers {
+    set loads [lsearch -all -inline -index 0 [next_data [[$inst findITerm Q] getNet]] D]
+    if {[llength $loads] == 1 && [info exists successor([$inst getName])] \
+        && $successor([$inst getName]) ne [[lindex $loads 0 1] getName]} {
+        lappend broken "[$inst getName] is followed by $successor([$inst getName])"
+    }
+}
+set core_lengths [lrange $lengths 0 $core_chain_count-1]
+set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+check chains [expr {[llength $broken] == 0 && $chained == $flops && $spread <= 1 && [llength $plain] == 0}] \
+    "lengths $lengths, $chained of $flops scan flops, [llength $plain] other registers; [join $broken {; }]"
+
+# spare cells: their share of all instances, their kinds, and a flop and each kind of gate beside every fetch stall
+set spares {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]] && $master_name ni [list [lindex $tie_low 0] [lindex $tie_high 0]]} {
+        lappend spares $inst
+    }
+}
+set kinds [lsort -unique [lmap inst $spares {[$inst getMaster] getName}]]
+set share [expr {100.0 * [llength $spares] / [llength [$block getInsts]]}]
+set far {}
+set stalls 0
+foreach net [$block getNets] {
+    if {![string match *.$spare_stall_net [$net getName]]} continue
+    incr stalls
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    foreach kind $kinds {
+        set nearest inf
+        foreach inst $spares {
+            if {[[$inst getMaster] getName] ne $kind} continue
+            lassign [$inst getLocation] x y
+            set nearest [expr {min($nearest, hypot($x - $driver_x, $y - $driver_y))}]
+        }
+        if {[microns $nearest] > $spare_stall_distance} {
+            lappend far "$kind [format %.0f [microns $nearest]] um from [$net getName]"
+        }
+    }
+}
+check spares [expr {$share >= 2.0 && [llength $kinds] >= 5 && $stalls == $lanes && [llength $far] == 0}] \
+    [format "%d cells, %.2f %% of instances, %d kinds, %d of %d lanes' %s; %s" [llength $spares] $share \
+        [llength $kinds] $stalls $lanes $spare_stall_net [join [lrange $far 0 4] {; }]]
+
+if {$failures} {
+    puts "check_floorplan: $failures failed"
+    exit 1
+}
+puts "check_floorplan: all passed"

@@ -1,0 +1,60 @@
+include = "signoff/xsfe.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/xsfe/synth/xsfe.v"
+def = "build/xsfe/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xsfe.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xsfe.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# clock and reset inputs come from the chip's buffers, as the data ports do
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_*"
+driver = "sg13g2_buf_4"
+
+# scan chains are stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ring handshake levels, each into a two-stage synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_request", "u_regs.core_acknowledge", "u_regs.armed"]
+reason = "four-phase request, acknowledge and core-ready levels"
+
+# held fields, stable while the synchronized request or acknowledge that qualifies them is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.ring_address", "u_ring.ring_write", "u_ring.ring_write_data", "u_regs.core_read_data"]
+reason = "command, address and write data are held from before the request rises; read data from before the acknowledge rises"
+
+# raw resets into their synchronizers in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous resets released through reset_sync"
+
+# in shift mode the raw resets reach the flops past the synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers; resets are held static during shift"
