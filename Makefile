@@ -25,7 +25,7 @@ FORCE:
 
 COMMON := flow/settings.tcl flow/libraries.tcl flow/open.tcl constraints/xsfe.sdc
 
-.PHONY: all synth floorplan place early check-floorplan picture clean
+.PHONY: all synth floorplan place early check-floorplan picture clean cases model-test sim function ci
 all: place
 
 # synthesis
@@ -71,3 +71,34 @@ early: $(BUILD)/placed.def
 
 clean:
 	rm -rf $(BUILD)
+
+# reference model and the bench's cases
+cases:
+	python3 model/make_cases.py
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# every bench run in the simulator, beside the sign-off's own runs
+BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN))
+BENCH_RUNS = $(shell python3 -c 'import json, sys; print(" ".join(a.split("=")[1] for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN))
+sim:
+	@mkdir -p build/sim
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  $(SIMULATE) $(SOURCES) $(BENCH_FILES) --top xsfe_tb +test=$$run > build/sim/$$run.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' build/sim/$$run.log | tail -1); \
+	  echo "$$run: $${verdict:-no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+
+# function group of the sign-off: lock, design, bench and mutants
+function:
+	signoff run -j $(THREADS) signoff/xsfe.toml --only lock,design,bench,mutants
+
+# continuous integration: each step runs, and the last line counts them
+CI_STEPS = model-test function place check-floorplan early
+ci:
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0

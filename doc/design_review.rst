@@ -11,9 +11,9 @@ test or run that covers it. Bench runs are named as in the testbench
 First review
 ------------
 
-====  ==========================================================  ========  ===========================================================  ===============================================
+====  ==========================================================  ========  ===========================================================  ==============================================
 case  failing case                                                severity  fix                                                          covered by
-====  ==========================================================  ========  ===========================================================  ===============================================
+====  ==========================================================  ========  ===========================================================  ==============================================
 1     A first code group needs the first word of four subpackets  high      The four first words are requested on consecutive cycles in  ``fetch``: ``FIGURE fetch_latency_cycles``
       through one 32-bit port. Counting one stream gave 9                   order of use, the crossbar register loads each window, and   against the goal of at most 9
       cycles, but requests in cycles 0 to 3 put the group out in            signs attach in the output register.
@@ -46,25 +46,25 @@ case  failing case                                                severity  fix 
       across the width on Metal4 about every 18 um.
 12    Output budgets at 3.0 ns of insertion seemed to fail        none      Port budgets count from the mean arrival at the port         sign-off sdc and clocks checks
       (``cs_tready`` -0.4 ns).                                              registers, which sit on balanced leaves.
-====  ==========================================================  ========  ===========================================================  ===============================================
+====  ==========================================================  ========  ===========================================================  ==============================================
 
 Second reading
 --------------
 
-====  ==========================================================  ========  ===========================================================  ===============================================
-case  failing case                                                severity  fix                                                          covered by
-====  ==========================================================  ========  ===========================================================  ===============================================
-1     A younger packet that finished first freed its words at     high      A group's words are released only past the oldest            ``backpressure`` (lanes stalled unevenly, so
-      once, and the next packet overwrote unread words of an                consecutive done packets.                                    younger packets finish first)
+====  ===========================================================  ========  ==========================================================  ==============================================
+case  failing case                                                 severity  fix                                                         covered by
+====  ===========================================================  ========  ==========================================================  ==============================================
+1     A younger packet that finished first freed its words at      high      A group's words are released only past the oldest           ``backpressure`` (lanes stalled unevenly, so
+      once, and the next packet overwrote unread words of an                 consecutive done packets.                                   younger packets finish first)
       older packet whose lane was stalled.
-2     A core reset shorter than a ring period let core-ready's    high      Core-ready stays low after a core reset until the core has   ``reset_core`` with a 13 ns reset during an
-      low pulse pass unseen; the ring kept its request high and             seen the request low.                                        outstanding access
+2     A core reset shorter than a ring period let core-ready's     high      Core-ready stays low after a core reset until the core has  ``reset_core`` with a 13 ns reset during an
+      low pulse pass unseen; the ring kept its request high and              seen the request low.                                       outstanding access
       the core never acted on it.
-3     One resume flag on one lane could not tell old from new     medium    Every lane sends a header beat before its first group of a   ``registers`` (flush) and ``errors``: each
-      groups on the other lanes after a drop.                               new slice; the first one after a drop carries the resume     lane's first header beat after the drop has
-                                                                            bit.                                                         resume set
-4     Flush of the "current slice" could leave a held lane of an  medium    Flush drops every buffered and running job of every slice    ``registers`` (flush in mid-traffic)
-      older slice held, or keep or skip the next slice at random.           and resumes at the next slice header not yet parsed.
-5     After a resumption the dequantizer could not tell which     medium    The header beat carries the slice index, a picture count     ``truncated`` (resume in the next picture) and
-      slice or picture it received.                                         and a first-slice bit.                                       ``errors``
-====  ==========================================================  ========  ===========================================================  ===============================================
+3     One resume flag on one lane could not tell old from new      medium    Every lane sends a header beat before its first group of a  ``registers`` (flush) and ``errors``: each
+      groups on the other lanes after a drop.                                new slice; the first one after a drop carries the resume    lane's first header beat after the drop has
+                                                                             bit.                                                        resume set
+4     Flush of the "current slice" could leave a held lane of an   medium    Flush drops every buffered and running job of every slice   ``registers`` (flush in mid-traffic)
+      older slice held, or keep or skip the next slice at random.            and resumes at the next slice header not yet parsed.
+5     After a resumption the dequantizer could not tell which      medium    The header beat carries the slice index, a picture count    ``truncated`` (resume in the next picture) and
+      slice or picture it received.                                          and a first-slice bit.                                      ``errors``
+====  ===========================================================  ========  ==========================================================  ==============================================

@@ -2,7 +2,7 @@ Otranto-XSFE interface
 ======================
 
 The block has a codestream input on the west edge, ``LANES`` code group outputs
-on the east edge (8 as built, lane 0 northmost), and a register ring node, its
+on the east edge (9 as built, lane 0 northmost), and a register ring node, its
 resets and the scan ports on the south edge. Every output is driven by a
 register, and every input goes to a register with at most a few gates ahead of
 it.
@@ -10,32 +10,32 @@ it.
 Ports
 -----
 
-=================  ===  ==============  ==========  ==========================================
-port               dir  width           clock       use
-=================  ===  ==============  ==========  ==========================================
-``clk_core``       in   1                           core clock
-``rst_core_n``     in   1               async       core reset, active low
-``cs_tdata``       in   64              clk_core    codestream bytes, byte 0 in bits 7 to 0
-``cs_tkeep``       in   8               clk_core    byte enables
-``cs_tvalid``      in   1               clk_core    beat valid
-``cs_tlast``       in   1               clk_core    last beat of a codestream
-``cs_tready``      out  1               clk_core    beat taken when valid and ready
-``lane_valid``     out  LANES           clk_core    bit i: lane i presents a beat
-``lane_ready``     in   LANES           clk_core    bit i: the dequantizer takes lane i's beat
-``lane_last``      out  LANES           clk_core    bit i: last code group of a job
-``lane_data``      out  64 * LANES      clk_core    bits 64i+63 to 64i: lane i's beat
-``lane_tag``       out  16 * LANES      clk_core    bits 16i+15 to 16i: lane i's tag
-``clk_ring``       in   1                           ring clock, asynchronous to clk_core
-``rst_ring_n``     in   1               async       ring reset, active low
-``ring_in_data``   in   8               clk_ring    ring bytes from the previous node
-``ring_in_valid``  in   1               clk_ring    ring byte valid
-``ring_out_data``  out  8               clk_ring    ring bytes to the next node
-``ring_out_valid`` out  1               clk_ring    ring byte valid
-``scan_en``        in   1               static      scan shift enable
-``scan_mode``      in   1               static      scan mode: clock gates on, reset bypass
-``scan_in``        in   17              see use     chains 0 to 15 on clk_core, 16 on clk_ring
-``scan_out``       out  17              see use     chain outputs, tied low until stitched
-=================  ===  ==============  ==========  ==========================================
+======================  ===  ==========  ========  ==========================================
+port                    dir  width       clock     use
+======================  ===  ==========  ========  ==========================================
+``clk_core``            in   1                     core clock
+``rst_core_n``          in   1           async     core reset, active low
+``cs_tdata``            in   64          clk_core  codestream bytes, byte 0 in bits 7 to 0
+``cs_tkeep``            in   8           clk_core  byte enables
+``cs_tvalid``           in   1           clk_core  beat valid
+``cs_tlast``            in   1           clk_core  last beat of a codestream
+``cs_tready``           out  1           clk_core  beat taken when valid and ready
+``lane_valid``          out  LANES       clk_core  bit i: lane i presents a beat
+``lane_ready``          in   LANES       clk_core  bit i: the dequantizer takes lane i's beat
+``lane_last``           out  LANES       clk_core  bit i: last code group of a job
+``lane_data``           out  64 * LANES  clk_core  bits 64i+63 to 64i: lane i's beat
+``lane_tag``            out  16 * LANES  clk_core  bits 16i+15 to 16i: lane i's tag
+``clk_ring``            in   1                     ring clock, asynchronous to clk_core
+``rst_ring_n``          in   1           async     ring reset, active low
+``ring_in_data``        in   8           clk_ring  ring bytes from the previous node
+``ring_in_valid``       in   1           clk_ring  ring byte valid
+``ring_out_data``       out  8           clk_ring  ring bytes to the next node
+``ring_out_valid`` out       1           clk_ring  ring byte valid
+``scan_en``             in   1           static    scan shift enable
+``scan_mode``           in   1           static    scan mode: clock gates on, reset bypass
+``scan_in``             in   17          see use   chains 0 to 15 on clk_core, 16 on clk_ring
+``scan_out``            out  17          see use   chain outputs, tied low until stitched
+======================  ===  ==========  ========  ==========================================
 
 Codestream input
 ----------------
@@ -68,21 +68,21 @@ A lane sends two kinds of beat. A code group beat carries four coefficients in
 16-bit sign-magnitude form, coefficient j in bits 16j+15 to 16j of the lane's
 data, with the sign in the top bit and the magnitude below it. Its tag:
 
-=====  ===================  ===================================================
-bits   field                value
-=====  ===================  ===================================================
-15     header               0
-14     resume               0
-13     overrun              1 if the group was decoded with the lane's
-                            end-of-subpacket flag set
-12     precinct end         1 on the last code group of the job (as
-                            ``lane_last``)
-11     line end             1 on the last code group of each band line
-10:9   precinct             precinct number modulo 4
-8:7    packet               packet index, 0 to 3
-6:3    truncation           the band's truncation position ``T``
-2:0    band                 band index, 0 to ``Nlx + 2``
-=====  ===================  ===================================================
+====  ============  ==========================================
+bits  field         value
+====  ============  ==========================================
+15    header        0
+14    resume        0
+13    overrun       1 if the group was decoded with the lane's
+                    end-of-subpacket flag set
+12    precinct end  1 on the last code group of the job (as
+                    ``lane_last``)
+11    line end      1 on the last code group of each band line
+10:9  precinct      precinct number modulo 4
+8:7   packet        packet index, 0 to 3
+6:3   truncation    the band's truncation position ``T``
+2:0   band          band index, 0 to ``Nlx + 2``
+====  ============  ==========================================
 
 A header beat comes before the first code group of a job whose slice differs
 from the last one that the lane showed, and so before every lane's first code
@@ -90,18 +90,19 @@ group after a reset. Its tag has bit 15 set, bit 14 (resume) set on each lane's
 first header beat after a drop or a flush, bits 10 to 7 as the job that
 follows, and all other bits 0. Its data:
 
-=======  ==================================================================
-bits     field
-=======  ==================================================================
-15:0     slice index ``Yslh`` of the job that follows
-31:16    picture count: pictures whose main header was taken since reset,
-         modulo 65536, the first being 0
-32       first slice: 1 if the slice is the first of its picture
-63:33    0
-=======  ==================================================================
+=====  ================================================================
+bits   field
+=====  ================================================================
+15:0   slice index ``Yslh`` of the job that follows
+31:16  picture count: pictures whose main header was taken since reset,
+       modulo 65536, the first being 0
+32     first slice: 1 if the slice is the first of its picture
+63:33  0
+=====  ================================================================
 
 ``lane_last`` is 0 on header beats. A lane whose bit of ``LANE_ENABLE`` is 0
-takes no new job, and a job that it is running goes on to its end.
+takes no new job, and a job that it is running goes on to its end. Lanes 8
+and up have their bits in ``LANE_ENABLE_UPPER``.
 
 Register ring
 -------------
@@ -112,29 +113,29 @@ delayed by one cycle. A frame is four bytes on consecutive valid cycles. Bytes
 are counted from the first valid cycle after an idle one, and a fifth valid
 byte in a row starts the next frame.
 
-=====  ==================================================================
-byte   request
-=====  ==================================================================
-0      bits 7 and 6: command (00 read, 01 write, others are forwarded
-       unchanged and not acted on); bits 5 to 0: node address
-1      register address
-2      write data (0 for a read)
-3      status, 0x00 in a request
-=====  ==================================================================
+====  ==============================================================
+byte  request
+====  ==============================================================
+0     bits 7 and 6: command (00 read, 01 write, others are forwarded
+      unchanged and not acted on); bits 5 to 0: node address
+1     register address
+2     write data (0 for a read)
+3     status, 0x00 in a request
+====  ==============================================================
 
 This node's address is ``NODE_ADDRESS`` (0x01 as built). A frame to any other
 address passes unchanged. A frame to this node is answered in place: the node
 rewrites byte 3, and byte 2 of a completed read, as they pass.
 
-======  ==========  ==========================================================
-status  name        meaning
-======  ==========  ==========================================================
-0x80    DONE        the access was performed; byte 2 holds the read data
-0x81    ERROR       not performed: the core is in reset, or a reset ended the
-                    access
-0x82    ACCEPTED    the access has started; send the same frame again to poll
-0x83    BUSY        another access is outstanding; this one is not performed
-======  ==========  ==========================================================
+======  ========  =========================================================
+status  name      meaning
+======  ========  =========================================================
+0x80    DONE      the access was performed; byte 2 holds the read data
+0x81    ERROR     not performed: the core is in reset, or a reset ended the
+                  access
+0x82    ACCEPTED  the access has started; send the same frame again to poll
+0x83    BUSY      another access is outstanding; this one is not performed
+======  ========  =========================================================
 
 An access goes as follows. The first frame to an idle node is latched and
 answered ACCEPTED, unless the core is in reset, when it is answered ERROR and
@@ -154,66 +155,68 @@ Registers
 All registers are in the core domain and 8 bits wide. Unlisted addresses read
 0 and ignore writes, and the access is answered DONE.
 
-=======  ===============  ======  =======  ======================================
-address  name             access  reset    content
-=======  ===============  ======  =======  ======================================
-0x00     ``ID``           RO      0x58     block identifier
-0x01     ``CONTROL``      WO      0x00     bit 0 FLUSH: writing 1 starts a flush;
-                                           reads 0
-0x02     ``LANE_ENABLE``  RW      0xFF     bit i enables lane i
-0x03     ``STATUS``       W1C     0x00     sticky error bits and BUSY, below
-0x04     ``DROPS``        RW      0x00     precincts dropped by errors,
-                                           saturating at 255; any write clears it
-=======  ===============  ======  =======  ======================================
+=======  =====================  ======  =====  ======================================
+address  name                   access  reset  content
+=======  =====================  ======  =====  ======================================
+0x00     ``ID``                 RO      0x58   block identifier
+0x01     ``CONTROL``            WO      0x00   bit 0 FLUSH: writing 1 starts a flush;
+                                               reads 0
+0x02     ``LANE_ENABLE``        RW      0xFF   bit i enables lane i (lanes 0 to 7)
+0x03     ``STATUS``             W1C     0x00   sticky error bits and BUSY, below
+0x04     ``DROPS``              RW      0x00   precincts dropped by errors,
+                                               saturating at 255; any write clears it
+0x05     ``LANE_ENABLE_UPPER``  RW      0x01   bit i enables lane 8 + i (bit 0 as
+                                               built); other bits read 0
+=======  =====================  ======  =====  ======================================
 
 ``STATUS`` bits:
 
-===  ============  ========================================================
-bit  name          set when
-===  ============  ========================================================
-0    LENGTH        a packet's header and subpackets pass the precinct length
-1    SIZE          a packet is over 384 words, or ``Lprc`` over 6144 bytes
-2    HEADER        an unsupported header field, or vertical prediction in a
-                   slice's first precinct
-3    TRUNCATED     ``cs_tlast`` before EOC, or a bad ``cs_tkeep``
-4    MARKER        a missing or unexpected marker
-5    reserved      reads 0
-6    BUSY          read only: a job is queued or running, or a precinct is
-                   being parsed
-7    reserved      reads 0 in A0; the B0 stepping makes it HOLD (Otranto-XSFE
-                   specification, Spare cells and the B0 stepping)
-===  ============  ========================================================
+===  =========  ==========================================================
+bit  name       set when
+===  =========  ==========================================================
+0    LENGTH     a packet's header and subpackets pass the precinct length
+1    SIZE       a packet is over 384 words, or ``Lprc`` over 6144 bytes
+2    HEADER     an unsupported header field, or vertical prediction in a
+                slice's first precinct
+3    TRUNCATED  ``cs_tlast`` before EOC, or a bad ``cs_tkeep``
+4    MARKER     a missing or unexpected marker
+5    reserved   reads 0
+6    BUSY       read only: a job is queued or running, or a precinct is
+                being parsed
+7    reserved   reads 0 in A0; the B0 stepping makes it HOLD (Otranto-XSFE
+                specification, Spare cells and the B0 stepping)
+===  =========  ==========================================================
 
 Bits 0 to 4 are cleared by writing 1 to them. Writing 0 leaves a bit as it is.
 
 Where requests meet
 -------------------
 
-==============================================  ==============================================
-case                                            outcome
-==============================================  ==============================================
-two lanes request one bank in one cycle         the bank's round-robin arbiter grants one; the
-                                                other keeps its request and is granted within
-                                                ``LANES`` cycles; order between lanes is free
-two lanes request one line memory port          the memory port's round-robin arbiter grants one,
-                                                as for banks
-a lane reads counts that are not yet written    the request waits on the progress count and never
-                                                reaches the memory
-splitter write and lane read of one bank        they use different ports and never one address
-                                                (a packet is read only once it is written, and its
-                                                words are written again only after release)
-STATUS write of 1 and a set in the same cycle   the set wins: the bit stays 1
-DROPS write and a drop in the same cycle        the write wins: the count is 0
-flush while jobs run                            every job is dropped; beats already presented are
-                                                held until taken; then each lane's next beat is a
-                                                header beat with resume set
-flush during an error's skip                    one skip to the next unparsed SLH
-CONTROL flush written twice before it ends      one flush
-ring access during a core reset                 ERROR, not performed
-ring access while another is outstanding        BUSY, not performed
-error while a lane's beat waits for ready       the beat is held until taken; the rest of its
-                                                job is dropped if its precinct is dropped
-==============================================  ==============================================
+=============================================  ==================================================
+case                                           outcome
+=============================================  ==================================================
+two lanes request one bank in one cycle        the bank's round-robin arbiter grants one; the
+                                               other keeps its request and is granted within
+                                               ``LANES`` cycles; order between lanes is free
+two lanes request one line memory port         the memory port's round-robin arbiter grants one,
+                                               as for banks
+a lane reads counts that are not yet written   the request waits on the progress count and never
+                                               reaches the memory
+splitter write and lane read of one bank       they use different ports and never one address
+                                               (a packet is read only once it is written, and its
+                                               words are written again only after release)
+STATUS write of 1 and a set in the same cycle  the set wins: the bit stays 1
+DROPS write and a drop in the same cycle       the write wins: the count is 0
+flush while jobs run                           every job is dropped; beats already presented are
+                                               held until taken; then each lane's next beat is a
+                                               header beat with resume set
+flush during an error's skip                   one skip to the next unparsed SLH
+CONTROL flush written twice before it ends     one flush
+ring access during a core reset                ERROR, not performed
+ring access while another is outstanding       BUSY, not performed
+error while a lane's beat waits for ready      the beat is held until taken; the rest of its
+                                               job is dropped if its precinct is dropped
+=============================================  ==================================================
 
 Resets
 ------

@@ -4,7 +4,7 @@ Otranto-XSFE specification
 Otranto-XSFE is the JPEG XS codestream front end of a machine-vision frame
 grabber. It takes a codestream on a 64-bit AXI4-Stream from the link layer,
 finds its markers and headers, stores each precinct's subpackets by band in
-twelve SRAM banks, and unpacks them in ``LANES`` lanes (8 as built) that send
+twelve SRAM banks, and unpacks them in ``LANES`` lanes (9 as built) that send
 four-coefficient code groups to the dequantizer. An 8-bit register ring carries
 configuration and status. The block is hardened as one flat level named
 ``xsfe`` on IHP SG13G2, with a 155 MHz core clock.
@@ -22,15 +22,15 @@ wavelet levels (``Nlx``) and exactly one vertical level (``Nly``), in pictures
 64 to 2048 samples wide. A precinct then covers two picture lines. Its bands
 are numbered in codestream order:
 
-========  ====================  ======================================  ======
-band      name (Nlx = 5)        width in coefficients                   line
-========  ====================  ======================================  ======
-0         LL5                   ``L(Nlx)``                              0
-1 .. Nlx-1  H5, H4, H3, H2      ``L(k-1) - L(k)`` for level k = Nlx..2  0
-Nlx       HL1                   ``W - L(1)``                            0
-Nlx+1     LH1                   ``L(1)``                                1
-Nlx+2     HH1                   ``W - L(1)``                            1
-========  ====================  ======================================  ======
+==========  ==============  ======================================  ====
+band        name (Nlx = 5)  width in coefficients                   line
+==========  ==============  ======================================  ====
+0           LL5             ``L(Nlx)``                              0
+1 .. Nlx-1  H5, H4, H3, H2  ``L(k-1) - L(k)`` for level k = Nlx..2  0
+Nlx         HL1             ``W - L(1)``                            0
+Nlx+1       LH1             ``L(1)``                                1
+Nlx+2       HH1             ``W - L(1)``                            1
+==========  ==============  ======================================  ====
 
 Here ``L(k) = ceil(W / 2^k)`` is the width of the low band after k horizontal
 levels, with ``L(0) = W``, and band i for 1 <= i <= Nlx-1 is the high band of
@@ -83,32 +83,32 @@ must be set on the beat that carries the last byte of EOC.
 
 PIH body (after its length of 26):
 
-=======  ====  =========================================
-field    bits  supported values
-=======  ====  =========================================
-Lcod     32    any (not used)
-Ppih     16    any (not used)
-Plev     16    any (not used)
-Wf       16    64 to 2048
-Hf       16    1 or more
-Cw       16    0
-Hsl      16    1 or more (precincts a slice)
-Nc       8     1
-Ng       8     4
-Ss       8     8
-Bw       8     any (not used)
-Fq, Br   4, 4  any (not used)
-Fslc     1     0
-Ppoc     3     0
-Cpih     4     0
-Nlx      4     1 to 5
-Nly      4     1
-Lh       1     0 (short packet headers) or 1 (long)
-Rl       1     any (not used)
-Qpih     2     any (passed to no output)
-Fs       2     1 (signs in their own subpacket)
-Rm       2     0
-=======  ====  =========================================
+======  ====  ====================================
+field   bits  supported values
+======  ====  ====================================
+Lcod    32    any (not used)
+Ppih    16    any (not used)
+Plev    16    any (not used)
+Wf      16    64 to 2048
+Hf      16    1 or more
+Cw      16    0
+Hsl     16    1 or more (precincts a slice)
+Nc      8     1
+Ng      8     4
+Ss      8     8
+Bw      8     any (not used)
+Fq, Br  4, 4  any (not used)
+Fslc    1     0
+Ppoc    3     0
+Cpih    4     0
+Nlx     4     1 to 5
+Nly     4     1
+Lh      1     0 (short packet headers) or 1 (long)
+Rl      1     any (not used)
+Qpih    2     any (passed to no output)
+Fs      2     1 (signs in their own subpacket)
+Rm      2     0
+======  ====  ====================================
 
 CDT must have length 4 and hold ``B[0]`` = 12, ``sx`` = 1 and ``sy`` = 1.
 WGT must have length ``2 + 2 * (Nlx + 3)`` and holds ``G[b]`` then ``P[b]``,
@@ -120,14 +120,14 @@ packets that follow the header, padding included), ``Q`` (8), ``R`` (8), and
 boundary. Bit 1 of ``D[b]`` selects vertical prediction, bit 0 significance
 coding. Each packet starts with a packet header:
 
-===========  ============================  ============================
-field        short header (Lh = 0, 5 bytes)  long header (Lh = 1, 7 bytes)
-===========  ============================  ============================
-raw flag     1                             1
-Ldat         15                            20
-Lcnt         13                            20
-Lsgn         11                            15
-===========  ============================  ============================
+========  ==============================  =============================
+field     short header (Lh = 0, 5 bytes)  long header (Lh = 1, 7 bytes)
+========  ==============================  =============================
+raw flag  1                               1
+Ldat      15                              20
+Lcnt      13                              20
+Lsgn      11                              15
+========  ==============================  =============================
 
 The packet's subpackets follow in order: significance, bitplane count, data and
 sign. ``Lcnt``, ``Ldat`` and ``Lsgn`` give the last three in bytes. The
@@ -187,17 +187,17 @@ Errors and recovery
 Each error sets its sticky bit in ``STATUS`` and drops the precinct that is
 being parsed:
 
-========================================================  ==========
-failing case                                              bit
-========================================================  ==========
-a packet's header and subpackets pass ``Lprc``            LENGTH
-a packet over 384 words, or ``Lprc`` over 6144 bytes      SIZE
+=====================================================  =========
+failing case                                           bit
+=====================================================  =========
+a packet's header and subpackets pass ``Lprc``         LENGTH
+a packet over 384 words, or ``Lprc`` over 6144 bytes   SIZE
 an unsupported PIH, CDT or WGT field, or vertical
-prediction in a slice's first precinct                    HEADER
+prediction in a slice's first precinct                 HEADER
 ``cs_tlast`` before EOC, or ``cs_tkeep`` not all ones
-on a beat without ``cs_tlast``                            TRUNCATED
-a missing or unexpected marker                            MARKER
-========================================================  ==========
+on a beat without ``cs_tlast``                         TRUNCATED
+a missing or unexpected marker                         MARKER
+=====================================================  =========
 
 A packet's words are counted with each subpacket rounded up to whole words.
 Dropping a precinct aborts its running jobs, discards its queued and partly
@@ -280,27 +280,27 @@ through one round-robin arbiter a port on each memory.
 Units and pipelines
 -------------------
 
-======================  ======  ================================================
-unit                    clock   job
-======================  ======  ================================================
-``cs_ingress``          core    registered AXI4-Stream slice, 4-word FIFO
-``marker_parser``       core    byte window, markers, main header, slice headers
-``precinct_header``     core    precinct and packet headers, ``T[b]``, budget
-``subpacket_splitter``  core    word alignment of subpackets, bank writes, jobs
-``bank_array``          core    twelve banks with port-A write and read-data
-                                registers at the macro pins
-``lane_dispatch``       core    precinct table, job queue, lane assignment,
-                                in-order release of group words
-``bank_crossbar``       core    one round-robin arbiter a bank, 12-to-8 data
-                                return
-``unpack_lane``         core    four stream buffers, count, data and sign
-                                decoding, output skid buffer
-``gcli_line_store``     core    two line memories, progress counts, arbitration
-``ring_node``           ring    frame decoding and the ring side of the
-                                handshake
-``reg_file``            core    registers and the core side of the handshake
-``clock_reset``         both    reset synchronizers, root clock gates
-======================  ======  ================================================
+======================  =====  ================================================
+unit                    clock  job
+======================  =====  ================================================
+``cs_ingress``          core   registered AXI4-Stream slice, 4-word FIFO
+``marker_parser``       core   byte window, markers, main header, slice headers
+``precinct_header``     core   precinct and packet headers, ``T[b]``, budget
+``subpacket_splitter``  core   word alignment of subpackets, bank writes, jobs
+``bank_array``          core   twelve banks with port-A write and read-data
+                               registers at the macro pins
+``lane_dispatch``       core   precinct table, job queue, lane assignment,
+                               in-order release of group words
+``bank_crossbar``       core   one round-robin arbiter a bank, 12-to-8 data
+                               return
+``unpack_lane``         core   four stream buffers, count, data and sign
+                               decoding, output skid buffer
+``gcli_line_store``     core   two line memories, progress counts, arbitration
+``ring_node``           ring   frame decoding and the ring side of the
+                               handshake
+``reg_file``            core   registers and the core side of the handshake
+``clock_reset``         both   reset synchronizers, root clock gates
+======================  =====  ================================================
 
 Input and parsing
 ~~~~~~~~~~~~~~~~~
@@ -399,12 +399,12 @@ period.
 Clocks, resets and modes
 ------------------------
 
-=============  ===========  =========================  ================
-clock          port         func                       shift
-=============  ===========  =========================  ================
-``clk_core``   ``clk_core``  6.45 ns (155 MHz)         40 ns (25 MHz)
-``clk_ring``   ``clk_ring``  40 ns, asynchronous       40 ns
-=============  ===========  =========================  ================
+============  ============  ===================  ==============
+clock         port          func                 shift
+============  ============  ===================  ==============
+``clk_core``  ``clk_core``  6.45 ns (155 MHz)    40 ns (25 MHz)
+``clk_ring``  ``clk_ring``  40 ns, asynchronous  40 ns
+============  ============  ===================  ==============
 
 In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1, every clock gate is
 forced on through its test enable, and each ``reset_sync`` passes its raw reset
@@ -514,21 +514,21 @@ floorplan before it uses it in a long path.
 Front end to dispatch and banks (``subpacket_splitter`` and
 ``precinct_header`` to ``lane_dispatch`` and ``bank_array``):
 
-==============================  ======  ==========================================
-signal                          width   meaning
-==============================  ======  ==========================================
-``bank_write_enable``           12      write one word into bank j this cycle
-``bank_write_row``              12 x 8  row of each bank's write
-``bank_write_data``             12 x 32 word of each bank's write
-``job_valid``, ``job``          1, job  a packet is completely written (held until
-                                        ``job_ready``)
-``job_ready``                   1       level from dispatch
-``precinct_open``               1       the next precinct number is taken
-``precinct_drop``               1       the youngest open precinct is dropped
-``precinct_table_ready``        1       level from dispatch: an entry is free
-``group_release_valid``         4       group k gets words back
-``group_release_words``         4 x 10  how many, in order of the group's packets
-==============================  ======  ==========================================
+========================  =================================  ==========================================
+signal                    width                              meaning
+========================  =================================  ==========================================
+``bank_write_enable``     12                                 write one word into bank j this cycle
+``bank_write_row``        12 x 8                             row of each bank's write
+``bank_write_data``       12 x 32 word of each bank's write
+``job_valid``, ``job``    1, job                             a packet is completely written (held until
+                                                             ``job_ready``)
+``job_ready``             1                                  level from dispatch
+``precinct_open``         1                                  the next precinct number is taken
+``precinct_drop``         1                                  the youngest open precinct is dropped
+``precinct_table_ready``  1                                  level from dispatch: an entry is free
+``group_release_valid``   4                                  group k gets words back
+``group_release_words``   4 x 10                             how many, in order of the group's packets
+========================  =================================  ==========================================
 
 The front end reserves a packet's words in its group when it reads the
 packet's header and rolls back only the words of a packet that it has not yet
@@ -538,61 +538,61 @@ state.
 
 Dispatch to lanes (for each lane i):
 
-==========================  ======  ==============================================
-signal                      width   meaning
-==========================  ======  ==============================================
-``lane_job_valid``, ``job`` 1, job  a job is offered to the lane (level)
-``lane_job_ready``          1       level from the lane: idle and able to load
-``lane_job_done``           1       the lane has decoded the job's last code group
-``lane_abort``              1       the lane's job is dropped
-``drop_notice``             1       any drop or flush: set the lane's resume flag
-``flush``                   1       clear ``end_of_subpacket`` and abort
-==========================  ======  ==============================================
+==================================  =====  ==============================================
+signal                              width  meaning
+==================================  =====  ==============================================
+``lane_job_valid``, ``job`` 1, job         a job is offered to the lane (level)
+``lane_job_ready``                  1      level from the lane: idle and able to load
+``lane_job_done``                   1      the lane has decoded the job's last code group
+``lane_abort``                      1      the lane's job is dropped
+``drop_notice``                     1      any drop or flush: set the lane's resume flag
+``flush``                           1      clear ``end_of_subpacket`` and abort
+==================================  =====  ==============================================
 
 Lanes to crossbar (for each lane i), and crossbar to banks:
 
-===========================  ======  =============================================
-signal                       width   meaning
-===========================  ======  =============================================
-``fetch_request``            1       registered request (level until granted)
-``fetch_bank``               4       bank 0 to 11
-``fetch_row``                8       row in the bank
-``fetch_stream``             2       stream that gets the word
-``fetch_grant``              1       granted in this cycle (from the arbiter, not
-                                     registered)
-``fetch_return_valid``       1       crossbar register: a word for the lane, 4
-                                     cycles after the request's grant cycle
-``fetch_return_stream``      2       its stream
-``fetch_return_data``        32      its word
-``bank_read_enable``         12      port-B enable from each bank's arbiter,
-                                     registered in ``bank_array``
-``bank_read_row``            12 x 8  port-B row, registered likewise
-``bank_read_data``           12 x 32 read-data register at each macro
-===========================  ======  =============================================
+=======================  ========================================  ============================================
+signal                   width                                     meaning
+=======================  ========================================  ============================================
+``fetch_request``        1                                         registered request (level until granted)
+``fetch_bank``           4                                         bank 0 to 11
+``fetch_row``            8                                         row in the bank
+``fetch_stream``         2                                         stream that gets the word
+``fetch_grant``          1                                         granted in this cycle (from the arbiter, not
+                                                                   registered)
+``fetch_return_valid``   1                                         crossbar register: a word for the lane, 4
+                                                                   cycles after the request's grant cycle
+``fetch_return_stream``  2                                         its stream
+``fetch_return_data``    32                                        its word
+``bank_read_enable``     12                                        port-B enable from each bank's arbiter,
+                                                                   registered in ``bank_array``
+``bank_read_row``        12 x 8                                    port-B row, registered likewise
+``bank_read_data``       12 x 32 read-data register at each macro
+=======================  ========================================  ============================================
 
 Lanes to line store (for each lane i):
 
-==========================  =======  =============================================
-signal                      width    meaning
-==========================  =======  =============================================
-``count_write_valid``       1        a word of counts to write (level until
-                                     granted)
-``count_write_slot``        2        precinct number modulo 4
-``count_write_packet``      2        packet index
-``count_write_word``        5        word within the slot's packet
-``count_write_data``        32       eight counts, the first in bits 3 to 0
-``count_write_grant``       1        taken in this cycle
-``count_read_valid``        1        a word of the line above to read (level)
-``count_read_slot``,        2, 2, 5  as for writes
+=============================  =======  ==========================================
+signal                         width    meaning
+=============================  =======  ==========================================
+``count_write_valid``          1        a word of counts to write (level until
+                                        granted)
+``count_write_slot``           2        precinct number modulo 4
+``count_write_packet``         2        packet index
+``count_write_word``           5        word within the slot's packet
+``count_write_data``           32       eight counts, the first in bits 3 to 0
+``count_write_grant``          1        taken in this cycle
+``count_read_valid``           1        a word of the line above to read (level)
+``count_read_slot``,           2, 2, 5  as for writes
 ``count_read_packet``,
 ``count_read_word``
-``count_read_grant``        1        taken in this cycle
-``count_read_return_valid`` 1        the word, 3 cycles after the grant cycle
-``count_read_return_data``  32       its counts
-``progress``                4x4x6    level: words written of each slot's packet
-``slot_clear``,             1, 2     dispatch gives slot s to a new precinct
+``count_read_grant``           1        taken in this cycle
+``count_read_return_valid`` 1           the word, 3 cycles after the grant cycle
+``count_read_return_data``     32       its counts
+``progress``                   4x4x6    level: words written of each slot's packet
+``slot_clear``,                1, 2     dispatch gives slot s to a new precinct
 ``slot_clear_slot``
-==========================  =======  =============================================
+=============================  =======  ==========================================
 
 Ring node to register file: ``ring_request`` (level), ``ring_write``,
 ``ring_address`` and ``ring_write_data`` (held, no reset), and back
