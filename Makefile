@@ -93,7 +93,7 @@ sim:
 
 # function group of the sign-off: lock, design, bench and mutants
 function:
-	signoff run -j $(THREADS) signoff/xsfe.toml --only lock,design,bench,mutants
+	signoff run -j $(THREADS) signoff/xsfe.toml --only lock,design,bench,mutants,goals
 
 # continuous integration: each step runs, and the last line counts them
 CI_STEPS = model-test function place check-floorplan early

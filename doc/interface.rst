@@ -2,7 +2,7 @@ Otranto-XSFE interface
 ======================
 
 The block has a codestream input on the west edge, ``LANES`` code group outputs
-on the east edge (9 as built, lane 0 northmost), and a register ring node, its
+on the east edge (8 as built, lane 0 northmost), and a register ring node, its
 resets and the scan ports on the south edge. Every output is driven by a
 register, and every input goes to a register with at most a few gates ahead of
 it.
@@ -101,8 +101,7 @@ bits   field
 =====  ================================================================
 
 ``lane_last`` is 0 on header beats. A lane whose bit of ``LANE_ENABLE`` is 0
-takes no new job, and a job that it is running goes on to its end. Lanes 8
-and up have their bits in ``LANE_ENABLE_UPPER``.
+takes no new job, and a job that it is running goes on to its end.
 
 Register ring
 -------------
@@ -165,8 +164,8 @@ address  name                   access  reset  content
 0x03     ``STATUS``             W1C     0x00   sticky error bits and BUSY, below
 0x04     ``DROPS``              RW      0x00   precincts dropped by errors,
                                                saturating at 255; any write clears it
-0x05     ``LANE_ENABLE_UPPER``  RW      0x01   bit i enables lane 8 + i (bit 0 as
-                                               built); other bits read 0
+0x05     ``LANE_ENABLE_UPPER``  RW      ones   only when ``LANES`` is above 8: bit i
+                                               enables lane 8 + i; as built unmapped
 =======  =====================  ======  =====  ======================================
 
 ``STATUS`` bits:

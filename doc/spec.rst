@@ -4,7 +4,7 @@ Otranto-XSFE specification
 Otranto-XSFE is the JPEG XS codestream front end of a machine-vision frame
 grabber. It takes a codestream on a 64-bit AXI4-Stream from the link layer,
 finds its markers and headers, stores each precinct's subpackets by band in
-twelve SRAM banks, and unpacks them in ``LANES`` lanes (9 as built) that send
+twelve SRAM banks, and unpacks them in ``LANES`` lanes (8 as built) that send
 four-coefficient code groups to the dequantizer. An 8-bit register ring carries
 configuration and status. The block is hardened as one flat level named
 ``xsfe`` on IHP SG13G2, with a 155 MHz core clock.
@@ -424,6 +424,20 @@ macro read path and the short pipelines that finish after a busy level falls.
 Every gate is open during a core reset and for 3 cycles after it, so each
 unit leaves reset with its ready levels set. The ingress, the parser's marker
 logic, the register file and the reset synchronizers stay on the free branch.
+
+Size and lane count
+-------------------
+
+``LANES`` is 8. The first full synthesis (run r01) gave 94,968 cells at 8
+lanes, 105,193 at 9 and 114,784 at 10, against an estimate of about 105,000.
+Nine lanes come nearest the estimate, but the lanes then outrun the input. The
+input's 64 bits a cycle carry about 7.7 code groups a cycle at 2 bits per
+sample, headers included, so nine lanes share at most 0.85 groups a cycle each
+on average, and jobs of 256 groups leave some lanes a job short. The sustained
+run at 9 lanes gave the lowest lane 0.603 groups a cycle, against the goal of
+0.75. Eight lanes reach 0.858. The lanes also came out smaller than the
+estimate assumed (about 7,400 cells each), which is why 8 lanes stand about 10%
+below it. No logic was added to reach the estimate.
 
 Floorplan
 ---------

@@ -318,7 +318,12 @@ foreach inst [$block getInsts] {
         lappend spares $inst
     }
 }
-set kinds [lsort -unique [lmap inst $spares {[$inst getMaster] getName}]]
+# a kind is a cell's function, whatever drive strength the repair has given it
+proc kind {inst} {
+    regsub {_[0-9]+$} [[$inst getMaster] getName] {} function
+    return $function
+}
+set kinds [lsort -unique [lmap inst $spares {kind $inst}]]
 set share [expr {100.0 * [llength $spares] / [llength [$block getInsts]]}]
 set far {}
 set stalls 0
@@ -330,7 +335,7 @@ foreach net [$block getNets] {
     foreach kind $kinds {
         set nearest inf
         foreach inst $spares {
-            if {[[$inst getMaster] getName] ne $kind} continue
+            if {[kind $inst] ne $kind} continue
             lassign [$inst getLocation] x y
             set nearest [expr {min($nearest, hypot($x - $driver_x, $y - $driver_y))}]
         }

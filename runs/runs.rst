@@ -1,0 +1,20 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is at
+the slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty;
+before the clock tree, clocks are ideal and wires are estimated from
+placement. Area is the standard-cell area plus the fourteen macros.
+
+=====  ======================  ==============  ========  ========  =========  ========  =====  ===========  =======
+run    stage reached           LANES           WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC    area (um2)   cells
+=====  ======================  ==============  ========  ========  =========  ========  =====  ===========  =======
+r01    synthesis               8, 9, 10        n/a       n/a       n/a        n/a       n/a    2,794,507    94,968
+                                                                                              (at 8)       (at 8)
+r02    detailed placement      8               -0.06     -0.06     -0.68      n/a       n/a    3,297,206    116,996
+f01    function checks (RTL)   8               n/a       n/a       n/a        n/a       n/a    n/a          n/a
+=====  ======================  ==============  ========  ========  =========  ========  =====  ===========  =======
+
+Overflow and DRC count belong to routing, which no run has reached yet. The
+hold figure of r02 is before the clock tree and hold repair; it is the SRAM
+inputs, as the plan predicted.
