@@ -1,0 +1,34 @@
+f01: function checks on the RTL
+===============================
+
+``signoff run signoff/xsfe.toml --only lock,design,bench,mutants,goals`` on
+the 8-lane RTL. All twelve bench runs passed in the sign-off's simulator and
+in the project's four-state simulator (``make sim``), and both goals were met::
+
+    PASS  bench        16 of 16 items passed
+    pass bench_lane_groups_per_cycle: 0.858 (at least 0.75)
+    pass bench_max_fetch_latency_cycles: 9 (at most 9)
+
+The fetch latency is the bench's count from the beat that completes the first
+packet to that packet's first code group, less the specification's 6 cycles of
+front end. A trace of the ``fetch`` run showed the lane's first fetch request
+6 cycles after that beat and the first code group 9 cycles after the request,
+so the figure is exact for this case. An earlier form of the case, whose
+completing beat also started the sign subpacket and whose first group needed
+two data words, gave 15 and then 10; the case now meets the conditions under
+which the specification states the depth.
+
+The mutants check could not start: with no mutant on, the ``workload`` run
+fails on the RTL as the mutation tool reads it, while it passes on the RTL as
+written::
+
+    ERROR mutants  0 of 1 items passed
+    error run: with no mutant on, run test=workload of xsfe_tb does not pass on
+    the RTL as Yosys reads it: ... lane 4: group 1 of job 4 (precinct 1
+    packet 0): tag 0200 data 0000000000000000, expected data 04680546049202d6
+
+The first wrong group is the second group of the first job that predicts
+vertically. With every clock gate forced open the same run fails at the same
+group, so it is not a race between gated clocks. The lane alone and the line
+store alone, each read the same way, pass their unit benches. The cause is
+still open and stands in the sign-off's pending list.

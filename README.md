@@ -1,0 +1,72 @@
+# Otranto-XSFE
+
+Otranto-XSFE is the JPEG XS codestream front end of a machine-vision frame
+grabber chip, on IHP SG13G2 at 155 MHz. It takes a codestream on a 64-bit
+AXI4-Stream, parses its markers and headers, stores each precinct's
+subpackets by band in twelve two-port SRAM banks, and unpacks them in eight
+lanes that send four-coefficient code groups, with tags, to the dequantizer.
+An 8-bit register ring carries configuration and status. The block is one
+flat level, `xsfe`.
+
+![placed layout](runs/xsfe_placed.png)
+
+The design is **not signed off**. It has been taken through placement; the
+clock tree, routing, the GDS and the whole sign-off run are the next work.
+
+## Targets and results
+
+Figures come from the runs in `runs/` on the tree of commit `COMMIT`.
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| lowest lane's code groups a cycle, 2 bits per sample | at least 0.75 | 0.858 | f01 (bench `workload`) |
+| bank read request to first code group, no contention | at most 9 cycles | 9 | f01 (bench `fetch`) |
+| setup slack at the slow corner, placed, ideal clocks | at least -0.32 ns (5% of 6.45) before routing | -0.06 ns | r02 |
+| cells, first synthesis | about 105,000 | 95,697 | r02 |
+| utilization at the floorplan | 62% | 61.99% | r02 |
+| outline | 1.5 times as tall as wide | 1826.88 x 2740.50 um core | r02 |
+| spare cells | at least 2%, 5 or more kinds, one cluster within 80 um of each fetch stall | 2.51%, 6 kinds, 8 of 8 lanes | r02 |
+| scan chains | 16 core chains within one flop, 1 ring chain | 955 to 956 flops, ring 58 | r02 |
+| constraints (sdc, constrained, exceptions) | sign-off early run passes | PARTIAL, all run items pass | r02 |
+| setup and hold, both modes, slow and fast corners, extracted | no negative slack | not run: no clock tree or routing yet | |
+| core clock insertion delay | at most 3.0 ns | not measured: no clock tree yet | |
+| static IR drop | at most 3% a rail | not run | |
+| idle standard-cell power over sustained | at most 15% | not run | |
+| DRC, LVS, antennas | clean | not run | |
+
+The runs are listed in `runs/runs.rst`, each with its record.
+
+## What is closed and what is open
+
+Closed: the specification (`doc/spec.rst`), the interface description
+(`doc/interface.rst`), the review table (`doc/design_review.rst`), the
+reference model and case generator (`model/`), the RTL of every unit at full
+size (`rtl/`), the self-checking bench with twelve runs (`tb/`), the
+constraints (`constraints/`), and the flow through placement (`flow/`).
+
+Open, each with its figure in `signoff/pending`: the clock tree, routing, the
+GDS and a whole sign-off run; coverage in CI (from RTL freeze on); the RTL
+freeze itself. The block is flat, so no flat-timing script across levels is
+needed.
+
+## Building and testing
+
+The test command, which CI runs:
+
+    make ci
+
+It runs the model's tests, the sign-off's function checks (lock, design,
+bench, mutants, goals), the flow at full size through placement, the
+project's floorplan and scan check on the placed design, and the sign-off's
+early run on the placed DEF. It ends with a count of steps passed and failed.
+
+Other targets: `make sim` (every bench run in the four-state simulator),
+`make place` and `make picture`, `make early`, `make check-floorplan`,
+`make cases` (writes the bench's cases again from the model). `build/` holds
+all output and is never committed.
+
+The project needs the machine's `signoff` command, which is the project's
+sign-off, and the synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst`, which also says which tool runs each step. The kit is
+`ihp-sg13g2` under `$PDK_ROOT`, and the flow reads the cell views of the
+OpenROAD flow's `ihp-sg13g2` platform under `$FLOW_HOME`.
