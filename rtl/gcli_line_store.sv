@@ -30,8 +30,6 @@ module gcli_line_store
   logic [MEMORIES-1:0][LANES-1:0] write_grant;
   logic [MEMORIES-1:0][LANES-1:0] read_request;
   logic [MEMORIES-1:0][LANES-1:0] read_grant;
-  logic [MEMORIES-1:0]            write_enable;
-  logic [MEMORIES-1:0][7:0]       write_row;
   logic [MEMORIES-1:0][31:0]      read_data;
 
   // slot s lives in memory s / 2, so the high slot bit picks the memory
@@ -45,6 +43,8 @@ module gcli_line_store
   end
 
   for (genvar m = 0; m < MEMORIES; m++) begin : gen_memory
+    logic        write_enable;
+    logic [7:0]  write_row;
     logic [7:0]  write_row_next;
     logic [31:0] write_data_next;
     logic [7:0]  read_row_next;
@@ -89,14 +89,14 @@ module gcli_line_store
     // port registers in the macro channel
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        write_enable[m] <= 1'b0;
-        write_row[m] <= '0;
+        write_enable <= 1'b0;
+        write_row <= '0;
         write_data <= '0;
         read_enable <= 1'b0;
         read_row <= '0;
       end else begin
-        write_enable[m] <= |write_request[m];
-        write_row[m] <= write_row_next;
+        write_enable <= |write_request[m];
+        write_row <= write_row_next;
         write_data <= write_data_next;
         read_enable <= |read_request[m];
         read_row <= read_row_next;
@@ -105,8 +105,8 @@ module gcli_line_store
 
     sram_2p_256x32 u_memory (
       .clk           (clk),
-      .write_enable  (write_enable[m]),
-      .write_address (write_row[m]),
+      .write_enable  (write_enable),
+      .write_address (write_row),
       .write_data    (write_data),
       .read_enable   (read_enable),
       .read_address  (read_row),
@@ -123,6 +123,28 @@ module gcli_line_store
     end
 
     assign read_data[m] = read_register;
+
+    // words written per slot and packet, counted as the write registers load the macro
+    logic [1:0][3:0][5:0] slot_progress;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_progress <= '0;
+      end else begin
+        for (int half = 0; half < 2; half++) begin
+          for (int k = 0; k < 4; k++) begin
+            if (slot_clear && slot_clear_slot == 2'(2 * m + half)) begin
+              slot_progress[half][k] <= '0;
+            end else if (write_enable && write_row[7:5] == {1'(half), 2'(k)}) begin
+              slot_progress[half][k] <= slot_progress[half][k] + 6'd1;
+            end
+          end
+        end
+      end
+    end
+
+    assign progress[2 * m] = slot_progress[0];
+    assign progress[2 * m + 1] = slot_progress[1];
   end
 
   // grants back to the lanes
@@ -158,23 +180,6 @@ module gcli_line_store
     for (int i = 0; i < LANES; i++) begin
       count_read_return_valid[i] = record_valid[i][RETURN_STAGES-1];
       count_read_return_data[i] = record_memory[i][RETURN_STAGES-1] ? read_data[1] : read_data[0];
-    end
-  end
-
-  // words written per slot and packet, counted as the write registers load the macros
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      progress <= '0;
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        for (int k = 0; k < 4; k++) begin
-          if (slot_clear && slot_clear_slot == 2'(s)) begin
-            progress[s][k] <= '0;
-          end else if (write_enable[s / 2] && write_row[s / 2][7:5] == {1'(s % 2), 2'(k)}) begin
-            progress[s][k] <= progress[s][k] + 6'd1;
-          end
-        end
-      end
     end
   end
 
