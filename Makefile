@@ -93,10 +93,10 @@ sim:
 
 # function group of the sign-off: lock, design, bench and mutants
 function:
-	signoff run -j $(THREADS) signoff/xsfe.toml --only lock,design,bench,mutants,goals
+	signoff run -j $(THREADS) signoff/xsfe.toml --only lock,design,bench,mutants,goals,faults
 
 # continuous integration: each step runs, and the last line counts them
-CI_STEPS = model-test function place check-floorplan early
+CI_STEPS = model-test sim function place check-floorplan early
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 	  echo "== $$step"; \

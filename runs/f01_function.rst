@@ -28,7 +28,24 @@ written::
     packet 0): tag 0200 data 0000000000000000, expected data 04680546049202d6
 
 The first wrong group is the second group of the first job that predicts
-vertically. With every clock gate forced open the same run fails at the same
-group, so it is not a race between gated clocks. The lane alone and the line
-store alone, each read the same way, pass their unit benches. The cause is
-still open and stands in the sign-off's pending list.
+vertically. The search for the cause went as follows:
+
+* With every clock gate in the sign-off's mutated netlist forced open, the run
+  fails at the same group, so it is not a race between gated clocks.
+* Each unit read alone by the same front end and written out by Yosys, then
+  swapped into the RTL bench one group at a time (lanes; dispatch, crossbar,
+  line store and banks; front end, register file and ring node; clock and
+  reset unit), passes the workload run.
+* The whole design read with the exact pass list of the sign-off's
+  ``read_slang.ys`` (read, proc, flatten, opt_expr, opt_reduce, wreduce,
+  opt_clean), mapped to gates and written out by Yosys's own writer, passes
+  the workload run with 0.858 groups a cycle.
+* The line store was rewritten so that each memory's port registers and
+  progress counts live in its own generate block, as the banks' do; the RTL
+  runs still pass, and the sign-off's baseline still fails the same way.
+
+So the fault lies after the sign-off's Yosys passes, in the netlist that it
+writes and simulates, and the mutants row in the pending list says so with
+'tool:'. Five planted faults, one in each of the register file, dispatch, the
+lane, the parser and the ring node, stand in under the sign-off's faults
+check, each of which the bench must catch.

@@ -58,3 +58,24 @@ scheme = "other"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "scan mode bypasses the reset synchronizers; resets are held static during shift"
+
+# planted faults in each unit's control logic, each of which the bench must catch
+[[fault]]
+patch = "tests/cases/faults/status_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/resume_notice.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/line_above.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/levels.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/ring_answer.patch"
+fails = "bench"

@@ -28,6 +28,8 @@ Figures come from the runs in `runs/` on the tree of commit `COMMIT`.
 | spare cells | at least 2%, 5 or more kinds, one cluster within 80 um of each fetch stall | 2.51%, 6 kinds, 8 of 8 lanes | r02 |
 | scan chains | 16 core chains within one flop, 1 ring chain | 955 to 956 flops, ring 58 | r02 |
 | constraints (sdc, constrained, exceptions) | sign-off early run passes | PARTIAL, all run items pass | r02 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | not judged: the sign-off's mutated netlist fails with no mutant on (a 'tool:' row) | f01 |
+| planted faults caught (stand-in for mutants) | every one | see the faults check | f01 |
 | setup and hold, both modes, slow and fast corners, extracted | no negative slack | not run: no clock tree or routing yet | |
 | core clock insertion delay | at most 3.0 ns | not measured: no clock tree yet | |
 | static IR drop | at most 3% a rail | not run | |
@@ -44,10 +46,17 @@ reference model and case generator (`model/`), the RTL of every unit at full
 size (`rtl/`), the self-checking bench with twelve runs (`tb/`), the
 constraints (`constraints/`), and the flow through placement (`flow/`).
 
-Open, each with its figure in `signoff/pending`: the clock tree, routing, the
-GDS and a whole sign-off run; coverage in CI (from RTL freeze on); the RTL
-freeze itself. The block is flat, so no flat-timing script across levels is
-needed.
+Open: the clock tree, routing, the GDS and a whole sign-off run; coverage in
+CI (from RTL freeze on); the RTL freeze itself. The block is flat, so no
+flat-timing script across levels is needed.
+
+The sign-off's mutants check can't serve this design yet: with no mutant on,
+its own mutated netlist fails the workload run, while the same synthesis
+passes, written out by Yosys itself, pass it (run record f01). The item stands
+in `signoff/pending` with a reason that starts with 'tool:'. Until it is
+mended, five planted faults in `tests/cases/faults/`, one in each of the
+register file, dispatch, the lane, the parser and the ring node, stand in
+under the sign-off's faults check, and the bench must catch each.
 
 ## Building and testing
 
@@ -55,8 +64,9 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's tests, the sign-off's function checks (lock, design,
-bench, mutants, goals), the flow at full size through placement, the
+It runs the model's tests, every bench run in the four-state simulator, the
+sign-off's function checks (lock, design,
+bench, mutants, goals, and the planted faults), the flow at full size through placement, the
 project's floorplan and scan check on the placed design, and the sign-off's
 early run on the placed DEF. It ends with a count of steps passed and failed.
 
