@@ -30,7 +30,7 @@ port                    dir  width       clock     use
 ``ring_in_data``        in   8           clk_ring  ring bytes from the previous node
 ``ring_in_valid``       in   1           clk_ring  ring byte valid
 ``ring_out_data``       out  8           clk_ring  ring bytes to the next node
-``ring_out_valid`` out       1           clk_ring  ring byte valid
+``ring_out_valid``      out  1           clk_ring  ring byte valid
 ``scan_en``             in   1           static    scan shift enable
 ``scan_mode``           in   1           static    scan mode: clock gates on, reset bypass
 ``scan_in``             in   17          see use   chains 0 to 15 on clk_core, 16 on clk_ring

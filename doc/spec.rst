@@ -457,8 +457,16 @@ holds the crossbar and dispatch against the column and the lanes stacked north
 to south against the east edge, lane 0 at the north, each lane's port pins
 level with it. A south strip holds the ring node, the register file and the
 ring, reset and scan pins. Placement blockages keep logic out of the 20 um
-gaps between pair backs. The sizes that the first synthesis gave are in the
-run records.
+gaps between pair backs.
+
+The first full placement (run r02) sized the core as follows. The
+scan-inserted cells take 1.756 mm2 and the macros 1.348 mm2, so 62%
+utilization needs a core of 5.006 mm2, which at 1.5:1 is 1826.88 um wide and
+2740.50 um tall. The macro column is 2598 um tall, which leaves about 71 um
+above and below it. The west strip is 400 um wide, the column 702.83 um, and
+the east strip takes the remaining 724 um. These sizes are smaller than the
+plan's estimate of 2.1 by 3.2 mm, because the cells came out at 1.76 mm2
+rather than 2.8 to 3.3 mm2, and they are fixed at RTL freeze.
 
 Signals route on Metal1 to Metal5. Over the macros only Metal5 is free, so the
 crossbar buses leave each channel eastward on Metal3 and Metal5 and turn north
@@ -552,16 +560,16 @@ state.
 
 Dispatch to lanes (for each lane i):
 
-==================================  =====  ==============================================
-signal                              width  meaning
-==================================  =====  ==============================================
-``lane_job_valid``, ``job`` 1, job         a job is offered to the lane (level)
-``lane_job_ready``                  1      level from the lane: idle and able to load
-``lane_job_done``                   1      the lane has decoded the job's last code group
-``lane_abort``                      1      the lane's job is dropped
-``drop_notice``                     1      any drop or flush: set the lane's resume flag
-``flush``                           1      clear ``end_of_subpacket`` and abort
-==================================  =====  ==============================================
+==================================  ======  ==============================================
+signal                              width   meaning
+==================================  ======  ==============================================
+``lane_job_valid``, ``job``         1, job  a job is offered to the lane (level)
+``lane_job_ready``                  1       level from the lane: idle and able to load
+``lane_job_done``                   1       the lane has decoded the job's last code group
+``lane_abort``                      1       the lane's job is dropped
+``drop_notice``                     1       any drop or flush: set the lane's resume flag
+``flush``                           1       clear ``end_of_subpacket`` and abort
+==================================  ======  ==============================================
 
 Lanes to crossbar (for each lane i), and crossbar to banks:
 
@@ -601,7 +609,7 @@ signal                         width    meaning
 ``count_read_packet``,
 ``count_read_word``
 ``count_read_grant``           1        taken in this cycle
-``count_read_return_valid`` 1           the word, 3 cycles after the grant cycle
+``count_read_return_valid``    1        the word, 3 cycles after the grant cycle
 ``count_read_return_data``     32       its counts
 ``progress``                   4x4x6    level: words written of each slot's packet
 ``slot_clear``,                1, 2     dispatch gives slot s to a new precinct

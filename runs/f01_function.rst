@@ -1,8 +1,9 @@
 f01: function checks on the RTL
 ===============================
 
-``signoff run signoff/xsfe.toml --only lock,design,bench,mutants,goals`` on
-the 8-lane RTL. All twelve bench runs passed in the sign-off's simulator and
+``signoff run signoff/xsfe.toml --only lock,design,bench,mutants,goals,faults``
+on the 8-lane RTL, last on a clean clone of commit ``eba93b4`` under CI's
+conditions. All twelve bench runs passed in the sign-off's simulator and
 in the project's four-state simulator (``make sim``), and both goals were met::
 
     PASS  bench        16 of 16 items passed
@@ -49,3 +50,15 @@ writes and simulates, and the mutants row in the pending list says so with
 'tool:'. Five planted faults, one in each of the register file, dispatch, the
 lane, the parser and the ring node, stand in under the sign-off's faults
 check, each of which the bench must catch.
+
+The planted faults, on that same run::
+
+    PASS  faults       5 of 5 items passed, 90 s
+    pass levels: caught by bench:run/test=workload
+    pass resume_notice: caught by bench:run/test=errors
+    pass line_above: caught by bench:run/test=workload
+    pass ring_answer: caught by bench:run/test=workload
+    pass status_clear: caught by bench:run/test=registers
+
+Not run: coverage, which joins CI at RTL freeze, and the gate-level
+simulations, which need the final netlist.

@@ -12,9 +12,10 @@ run    stage reached           LANES           WNS (ns)  TNS (ns)  hold (ns)  ov
 r01    synthesis               8, 9, 10        n/a       n/a       n/a        n/a       n/a    2,794,507    94,968
                                                                                               (at 8)       (at 8)
 r02    detailed placement      8               -0.06     -0.06     -0.68      n/a       n/a    3,297,206    116,996
+r03    detailed placement      8               +0.26     0.00      -0.68      n/a       n/a    3,307,751    114,569
 f01    function checks (RTL)   8               n/a       n/a       n/a        n/a       n/a    n/a          n/a
 =====  ======================  ==============  ========  ========  =========  ========  =====  ===========  =======
 
 Overflow and DRC count belong to routing, which no run has reached yet. The
-hold figure of r02 is before the clock tree and hold repair; it is the SRAM
+hold figures of r02 and r03 are before the clock tree and hold repair; it is the SRAM
 inputs, as the plan predicted.

@@ -368,7 +368,10 @@ def test_pause_splits_status():
 def test_case_files_are_current(tmp_path):
     make_cases.generate(str(tmp_path))
     names = sorted(os.listdir(tmp_path))
-    assert names == sorted(name for name in os.listdir(make_cases.CASES_DIRECTORY))
+    # the planted faults stand in a folder of their own, which the script does not write
+    committed = [name for name in os.listdir(make_cases.CASES_DIRECTORY)
+                 if os.path.isfile(os.path.join(make_cases.CASES_DIRECTORY, name))]
+    assert names == sorted(committed)
     _, mismatch, errors = filecmp.cmpfiles(make_cases.CASES_DIRECTORY, tmp_path, names, shallow=False)
     assert mismatch == [] and errors == []
 

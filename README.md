@@ -15,19 +15,19 @@ clock tree, routing, the GDS and the whole sign-off run are the next work.
 
 ## Targets and results
 
-Figures come from the runs in `runs/` on the tree of commit `COMMIT`.
+Figures come from the runs in `runs/`; r03 and f01 ran on commit `eba93b4`, whose RTL, constraints and flow are those of this tree.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | lowest lane's code groups a cycle, 2 bits per sample | at least 0.75 | 0.858 | f01 (bench `workload`) |
 | bank read request to first code group, no contention | at most 9 cycles | 9 | f01 (bench `fetch`) |
-| setup slack at the slow corner, placed, ideal clocks | at least -0.32 ns (5% of 6.45) before routing | -0.06 ns | r02 |
-| cells, first synthesis | about 105,000 | 95,697 | r02 |
-| utilization at the floorplan | 62% | 61.99% | r02 |
-| outline | 1.5 times as tall as wide | 1826.88 x 2740.50 um core | r02 |
-| spare cells | at least 2%, 5 or more kinds, one cluster within 80 um of each fetch stall | 2.51%, 6 kinds, 8 of 8 lanes | r02 |
-| scan chains | 16 core chains within one flop, 1 ring chain | 955 to 956 flops, ring 58 | r02 |
-| constraints (sdc, constrained, exceptions) | sign-off early run passes | PARTIAL, all run items pass | r02 |
+| setup slack at the slow corner, placed, ideal clocks | at least -0.32 ns (5% of 6.45) before routing | +0.26 ns | r03 |
+| cells, first synthesis | about 105,000 | 95,697 at 8 lanes (105,193 at 9, see the specification) | r01, r03 |
+| utilization at the floorplan | 62% | 61.99% | r03 |
+| outline | 1.5 times as tall as wide | 1826.88 x 2740.50 um core | r03 |
+| spare cells | at least 2%, 5 or more kinds, one cluster within 80 um of each fetch stall | 2.49%, 6 kinds, 8 of 8 lanes | r03 |
+| scan chains | 16 core chains within one flop, 1 ring chain | 956 to 957 flops, ring 55 | r03 |
+| constraints (sdc, constrained, exceptions) | sign-off early run passes | PARTIAL, all run items pass | r03 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | not judged: the sign-off's mutated netlist fails with no mutant on (a 'tool:' row) | f01 |
 | planted faults caught (stand-in for mutants) | every one | see the faults check | f01 |
 | setup and hold, both modes, slow and fast corners, extracted | no negative slack | not run: no clock tree or routing yet | |
