@@ -1,12 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, each working concrete cases through it. A second
-set of cases came later from a reading of the plan and the requirements. Every
-case that held is listed here with the fix now in the specification and the
-test or run that covers it. Bench runs are named as in the testbench
-(``+test=NAME``).
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. A second set of cases came later from a
+reading of the plan and the requirements. Every case that held is listed here
+with the fix now in the specification and the test or run that covers it.
+Bench runs are named as in the testbench (``+test=NAME``).
 
 First review
 ------------

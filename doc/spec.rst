@@ -39,19 +39,25 @@ coefficients. At ``W`` = 2048 and ``Nlx`` = 5 the eight bands hold 16, 16, 32,
 64, 128, 256, 256 and 256 code groups, 1024 in all.
 
 Each precinct carries four packets, each holding one line of one or more bands
-(ISO/IEC 21122-1, Annex B, precincts and packets). Packet 0 holds line 0 of the
+(ISO/IEC 21122-1, JPEG XS low-latency lightweight image coding system, Part 1:
+Core coding system, the clause on precincts and packets). Packet 0 holds line 0 of the
 bands made by horizontal decomposition alone (bands 0 to Nlx-1), packet 1 holds
 HL1, packet 2 LH1 and packet 3 HH1. At 2048 samples each packet holds 256 code
-groups. The grouping of the horizontal-only bands into one packet is taken from
-the plan's reading of the standard's packet inclusion rule; the clause text was
-not available while this was written, so it stands as an open item in the
-sign-off list until checked.
+groups. The grouping of the horizontal-only bands into one packet rests on an
+earlier reading of the standard's packet inclusion rule. The clause text was
+not at hand while this was written, so the grouping stands as an open item in
+the sign-off's pending list until it is checked.
 
 Packet k of every precinct is stored in bank group k and decoded by one lane as
 one job.
 
 Codestream syntax
 -----------------
+
+The markers, field layouts and codes below are this block's specification.
+They follow the structure of ISO/IEC 21122-1 but were written without its text
+at hand, so they stand in the sign-off's pending list until they are checked
+against it, and a codestream from another encoder must be checked against them.
 
 Bytes are taken in stream order. Multi-byte fields are big-endian, and bit
 fields are packed from the most significant bit of each byte. A marker is the
@@ -465,7 +471,7 @@ utilization needs a core of 5.006 mm2, which at 1.5:1 is 1826.88 um wide and
 2740.50 um tall. The macro column is 2598 um tall, which leaves about 71 um
 above and below it. The west strip is 400 um wide, the column 702.83 um, and
 the east strip takes the remaining 724 um. These sizes are smaller than the
-plan's estimate of 2.1 by 3.2 mm, because the cells came out at 1.76 mm2
+estimate of 2.1 by 3.2 mm made before synthesis, because the cells came out at 1.76 mm2
 rather than 2.8 to 3.3 mm2, and they are fixed at RTL freeze.
 
 Signals route on Metal1 to Metal5. Over the macros only Metal5 is free, so the

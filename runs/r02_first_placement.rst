@@ -18,7 +18,7 @@ Floorplan and scan, from the project's floorplan check on the placed DEF::
     ok   spares         2970 cells, 2.51 % of instances, 6 kinds, 8 of 8 lanes' fetch_stall;
     check_floorplan: all passed
 
-The core is smaller than the plan's estimate of 2.1 by 3.2 mm, because the
+The core is smaller than the estimate of 2.1 by 3.2 mm made before synthesis, because the
 cells came out at 1.76 mm2 rather than 2.8 to 3.3 mm2. The 2.6 mm macro column
 therefore leaves about 70 um above and below it, and the east strip is about
 0.7 mm wide.

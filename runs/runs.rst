@@ -18,4 +18,4 @@ f01    function checks (RTL)   8               n/a       n/a       n/a        n/
 
 Overflow and DRC count belong to routing, which no run has reached yet. The
 hold figures of r02 and r03 are before the clock tree and hold repair; it is the SRAM
-inputs, as the plan predicted.
+inputs, as expected before layout.

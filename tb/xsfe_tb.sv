@@ -242,7 +242,7 @@ module xsfe_tb;
       finish_run();
   end
 
-  // helpers
+  // common tasks
 
   task automatic core_cycles(input int count);
     repeat (count) @(posedge clk_core);

@@ -40,14 +40,16 @@ The runs are listed in `runs/runs.rst`, each with its record.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/spec.rst`), the interface description
-(`doc/interface.rst`), the review table (`doc/design_review.rst`), the
-reference model and case generator (`model/`), the RTL of every unit at full
-size (`rtl/`), the self-checking bench with twelve runs (`tb/`), the
-constraints (`constraints/`), and the flow through placement (`flow/`).
+Closed: the specification, the interface description, the review table and
+the integration notes (in `doc/`), the reference model and case generator
+(`model/`), the RTL of every unit at full size (`rtl/`), the self-checking
+bench with twelve runs (`tb/`), the constraints (`constraints/`), and the
+flow through placement (`flow/`).
 
 Open: the clock tree, routing, the GDS and a whole sign-off run; coverage in
-CI (from RTL freeze on); the RTL freeze itself. The block is flat, so no
+CI (from RTL freeze on); the RTL freeze itself; and a check of the
+specification's codestream syntax and packet grouping against the text of
+ISO/IEC 21122-1, which was not at hand. The block is flat, so no
 flat-timing script across levels is needed.
 
 The sign-off's mutants check can't serve this design yet: with no mutant on,
