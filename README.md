@@ -15,7 +15,8 @@ clock tree, routing, the GDS and the whole sign-off run are the next work.
 
 ## Targets and results
 
-Figures come from the runs in `runs/`; r03 and f01 ran on commit `eba93b4`, whose RTL, constraints and flow are those of this tree.
+Figures come from the runs in `runs/`. Runs r03 and f01 ran on commit
+`eba93b4`, whose RTL, constraints and flow are those of this tree.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -29,7 +30,7 @@ Figures come from the runs in `runs/`; r03 and f01 ran on commit `eba93b4`, whos
 | scan chains | 16 core chains within one flop, 1 ring chain | 956 to 957 flops, ring 55 | r03 |
 | constraints (sdc, constrained, exceptions) | sign-off early run passes | PARTIAL, all run items pass | r03 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | not judged: the sign-off's mutated netlist fails with no mutant on (a 'tool:' row) | f01 |
-| planted faults caught (stand-in for mutants) | every one | see the faults check | f01 |
+| planted faults caught (stand-in for mutants) | every one | 5 of 5 | f01 |
 | setup and hold, both modes, slow and fast corners, extracted | no negative slack | not run: no clock tree or routing yet | |
 | core clock insertion delay | at most 3.0 ns | not measured: no clock tree yet | |
 | static IR drop | at most 3% a rail | not run | |
@@ -67,10 +68,11 @@ The test command, which CI runs:
     make ci
 
 It runs the model's tests, every bench run in the four-state simulator, the
-sign-off's function checks (lock, design,
-bench, mutants, goals, and the planted faults), the flow at full size through placement, the
-project's floorplan and scan check on the placed design, and the sign-off's
-early run on the placed DEF. It ends with a count of steps passed and failed.
+sign-off's function checks (lock, design, bench, mutants, goals, and the
+planted faults), the flow at full size through placement, the project's
+floorplan and scan check on the placed design, and the sign-off's early run
+on the placed DEF. It ends with a count of steps passed and failed, and took
+about 13 minutes on this machine.
 
 Other targets: `make sim` (every bench run in the four-state simulator),
 `make place` and `make picture`, `make early`, `make check-floorplan`,
