@@ -25,7 +25,7 @@ FORCE:
 
 COMMON := flow/settings.tcl flow/libraries.tcl flow/open.tcl constraints/xsfe.sdc
 
-.PHONY: all synth floorplan place early check-floorplan picture clean cases model-test sim function ci
+.PHONY: all synth floorplan place early check-floorplan picture clean cases model-test sim function ci scan-check reset-check
 all: place
 
 # synthesis
@@ -62,7 +62,20 @@ picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(call sum,flow/picture.tcl flow/settings.tcl $(BUILD)/placed.def)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
+# netlist of the placed design, and its scan chains traced from port to port
+$(BUILD)/placed.v: $(call sum,flow/write_netlist.tcl $(COMMON) $(BUILD)/placed.odb)
+	@mkdir -p $(LOGS)
+	$(LAYOUT) flow/write_netlist.tcl 2>&1 | tee $(LOGS)/write_netlist.log
+$(BUILD)/reports/scan_chains.txt: $(BUILD)/placed.v
+	@test -f $@
+
 # checks
+scan-check: $(BUILD)/placed.v $(BUILD)/reports/scan_chains.txt
+	SIMULATE="$(SIMULATE)" scripts/scan_shift.sh $(BUILD)/placed.v $(BUILD)/reports/scan_chains.txt $(LOGS)/scan_shift.log
+
+reset-check: $(BUILD)/placed.v
+	SIMULATE="$(SIMULATE)" scripts/reset_check.sh $(BUILD)/placed.v $(LOGS)/reset_check.log
+
 check-floorplan: $(BUILD)/placed.def $(BUILD)/scan.def
 	openroad -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
@@ -96,7 +109,7 @@ function:
 	signoff run -j $(THREADS) signoff/xsfe.toml --only lock,design,bench,mutants,goals,faults
 
 # continuous integration: each step runs, and the last line counts them
-CI_STEPS = model-test sim function place check-floorplan early
+CI_STEPS = model-test sim function place check-floorplan scan-check reset-check early
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
 	  echo "== $$step"; \

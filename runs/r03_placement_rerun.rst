@@ -29,3 +29,24 @@ changes, which the RTL freeze must allow for. The floorplan check passed (core
 ring, spares 2.49% of instances in 6 kinds, 8 of 8 lanes covered), and the
 sign-off's early run passed lock, sdc, constrained and exceptions. Hold at
 the SRAM inputs is still -0.68 ns before the clock tree.
+
+The placed netlist was then written out with its chains traced from each
+``scan_in`` port to its ``scan_out`` port (17 chains, lengths 957, fifteen of
+956 and 55, 15,352 scan flops, none inverted, each on its own clock), and the
+project's two netlist checks ran on it in the four-state simulator::
+
+    FIGURE scan_chains_ok 17
+    SCAN PASS
+    18 control outputs unknown before the resets
+    FIGURE unknown_control_outputs 0
+    FIGURE control_outputs_not_low_in_reset 0
+    RESET PASS
+
+The scan check shifts a pattern through every chain in shift mode and
+compares it bit by bit. It failed, as it must, on a copy of the netlist with
+one scan input moved to skip a flop (chain 10 one flop short, 501 of 956 bits
+wrong), and the chain tracer stopped on the same fault in a copy of the
+database. The reset check failed on a copy with one output register's reset
+pin tied off. Neither check has run on a netlist with a clock tree, where the
+110 chain links from the free clock into gated branches could race in a
+simulation without delays.

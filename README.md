@@ -29,6 +29,8 @@ Figures come from the runs in `runs/`. Runs r03 and f01 ran on commit
 | spare cells | at least 2%, 5 or more kinds, one cluster within 80 um of each fetch stall | 2.49%, 6 kinds, 8 of 8 lanes | r03 |
 | scan chains | 16 core chains within one flop, 1 ring chain | 956 to 957 flops, ring 55 | r03 |
 | constraints (sdc, constrained, exceptions) | sign-off early run passes | PARTIAL, all run items pass | r03 |
+| scan shift through every chain, placed netlist | every chain | 17 of 17 | r03 |
+| control outputs unknown after reset, four-state simulation | none | 0 of 18 | r03 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | not judged: the sign-off's mutated netlist fails with no mutant on (a 'tool:' row) | f01 |
 | planted faults caught (stand-in for mutants) | every one | 5 of 5 | f01 |
 | setup and hold, both modes, slow and fast corners, extracted | no negative slack | not run: no clock tree or routing yet | |
@@ -70,12 +72,14 @@ The test command, which CI runs:
 It runs the model's tests, every bench run in the four-state simulator, the
 sign-off's function checks (lock, design, bench, mutants, goals, and the
 planted faults), the flow at full size through placement, the project's
-floorplan and scan check on the placed design, and the sign-off's early run
-on the placed DEF. It ends with a count of steps passed and failed, and took
+floorplan and scan check on the placed design, the scan shift and reset
+simulations of the placed netlist, and the sign-off's early run on the placed
+DEF. It ends with a count of steps passed and failed, and took
 about 13 minutes on this machine.
 
 Other targets: `make sim` (every bench run in the four-state simulator),
 `make place` and `make picture`, `make early`, `make check-floorplan`,
+`make scan-check`, `make reset-check`,
 `make cases` (writes the bench's cases again from the model). `build/` holds
 all output and is never committed.
 
