@@ -25,7 +25,7 @@ FORCE:
 
 COMMON := flow/settings.tcl flow/libraries.tcl flow/open.tcl constraints/xsfe.sdc
 
-.PHONY: all synth floorplan place early check-floorplan picture clean cases model-test sim function ci scan-check reset-check
+.PHONY: all synth floorplan place cts check-insertion early check-floorplan picture clean cases model-test sim function ci scan-check reset-check
 all: place
 
 # synthesis
@@ -44,18 +44,20 @@ $(BUILD)/spares.odb: $(call sum,flow/spares.tcl $(COMMON) $(BUILD)/global.odb)
 $(BUILD)/stitched.odb: $(call sum,flow/scan_stitch.tcl $(COMMON) $(BUILD)/spares.odb)
 $(BUILD)/placed.odb: $(call sum,flow/detail_place.tcl $(COMMON) $(BUILD)/stitched.odb)
 $(BUILD)/reports/place_setup.txt: $(call sum,flow/report_place.tcl $(COMMON) $(BUILD)/placed.odb)
+$(BUILD)/cts.odb: $(call sum,flow/cts.tcl $(COMMON) $(BUILD)/placed.odb)
 
 STAGE_SCRIPT = $(firstword $(filter flow/%.tcl,$(patsubst $(SUMS)/%.sha256,%,$^)))
 $(BUILD)/setup.odb $(BUILD)/floorplan.odb $(BUILD)/scan.odb $(BUILD)/grid.odb $(BUILD)/global.odb \
-$(BUILD)/spares.odb $(BUILD)/stitched.odb $(BUILD)/placed.odb $(BUILD)/reports/place_setup.txt:
+$(BUILD)/spares.odb $(BUILD)/stitched.odb $(BUILD)/placed.odb $(BUILD)/reports/place_setup.txt $(BUILD)/cts.odb:
 	@mkdir -p $(LOGS)
 	$(LAYOUT) $(STAGE_SCRIPT) 2>&1 | tee $(LOGS)/$(basename $(notdir $(STAGE_SCRIPT))).log
 
-$(BUILD)/scan.def $(BUILD)/placed.def: %.def: %.odb
+$(BUILD)/scan.def $(BUILD)/placed.def $(BUILD)/cts.def: %.def: %.odb
 	@test -f $@
 
 floorplan: $(BUILD)/grid.odb
 place: $(BUILD)/reports/place_setup.txt
+cts: $(BUILD)/cts.odb
 
 # picture of the placed layout
 picture: $(BUILD)/placed.png
@@ -78,6 +80,9 @@ reset-check: $(BUILD)/placed.v
 
 check-floorplan: $(BUILD)/placed.def $(BUILD)/scan.def
 	openroad -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+check-insertion: $(BUILD)/cts.def
+	openroad -no_splash -threads $(THREADS) -exit scripts/insertion_delay.tcl 2>&1 | tee $(LOGS)/insertion_delay.log
 
 early: $(BUILD)/placed.def
 	signoff run -j $(THREADS) signoff/xsfe.toml --early $(BUILD)/placed.def

@@ -90,3 +90,16 @@ set spare_stall_distance 80.0
 
 # reports
 set report_path_count 20
+
+# clock tree
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_root_buffer sg13g2_buf_16
+# the kit's fanout limit of 8 binds clock nets too, so no leaf buffer drives more than 8 sinks
+set tree_leaf_size 8
+# the builder spends skew on data paths unless it is bounded, and the port registers must stay within 300 ps of
+# their mean arrival
+set tree_max_skew 0.12
+# hold into the macros' address and write-data pins needs this margin to hold once the layout is routed
+set hold_margin 0.1
+# the specification's limit on insertion delay at the slow corner, in ns
+set insertion_limit 3.0

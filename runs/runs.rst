@@ -13,9 +13,11 @@ r01    synthesis               8, 9, 10        n/a       n/a       n/a        n/
                                                                                               (at 8)       (at 8)
 r02    detailed placement      8               -0.06     -0.06     -0.68      n/a       n/a    3,297,206    116,996
 r03    detailed placement      8               +0.26     0.00      -0.68      n/a       n/a    3,307,751    114,569
+r04    clock tree and repair   8               -0.172    -3.382    +0.100     n/a       n/a    n/a          n/a
 f01    function checks (RTL)   8               n/a       n/a       n/a        n/a       n/a    n/a          n/a
 =====  ======================  ==============  ========  ========  =========  ========  =====  ===========  =======
 
 Overflow and DRC count belong to routing, which no run has reached yet. The
-hold figures of r02 and r03 are before the clock tree and hold repair; it is the SRAM
+hold figures of r02 and r03 are before the clock tree and hold repair, and
+r04's hold is the worse of its two corners; it is the SRAM
 inputs, as expected before layout.

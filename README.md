@@ -10,8 +10,9 @@ flat level, `xsfe`.
 
 ![placed layout](runs/xsfe_placed.png)
 
-The design is **not signed off**. It has been taken through placement; the
-clock tree, routing, the GDS and the whole sign-off run are the next work.
+The design is **not signed off**. It has been taken through placement and a
+first clock tree; the early macro branch, routing, the GDS and the whole
+sign-off run are the next work.
 
 ## Targets and results
 
@@ -34,7 +35,8 @@ Figures come from the runs in `runs/`. Runs r03 and f01 ran on commit
 | mutants caught | 26 of 30, and 14 of 20 in control logic | not judged: the sign-off's mutated netlist fails with no mutant on (a 'tool:' row) | f01 |
 | planted faults caught (stand-in for mutants) | every one | 5 of 5 | f01 |
 | setup and hold, both modes, slow and fast corners, extracted | no negative slack | not run: no clock tree or routing yet | |
-| core clock insertion delay | at most 3.0 ns | not measured: no clock tree yet | |
+| core clock insertion delay | at most 3.0 ns | first tree, not extracted: 3.771 ns by the DEF estimate, 2.759 ns by the layout tool's | r04 |
+| setup and hold after the first tree, estimated wires | no negative slack | slow setup -0.172 ns (SRAM read path, no early macro branch yet), hold +0.100 ns | r04 |
 | static IR drop | at most 3% a rail | not run | |
 | idle standard-cell power over sustained | at most 15% | not run | |
 | DRC, LVS, antennas | clean | not run | |
@@ -49,7 +51,8 @@ the integration notes (in `doc/`), the reference model and case generator
 bench with twelve runs (`tb/`), the constraints (`constraints/`), and the
 flow through placement (`flow/`).
 
-Open: the clock tree, routing, the GDS and a whole sign-off run; coverage in
+Open: the early macro branch of the clock tree, routing, the GDS and a whole
+sign-off run; coverage in
 CI (from RTL freeze on); the RTL freeze itself; and a check of the
 specification's codestream syntax and packet grouping against the text of
 ISO/IEC 21122-1, which was not at hand. The block is flat, so no
@@ -79,7 +82,8 @@ about 13 minutes on this machine.
 
 Other targets: `make sim` (every bench run in the four-state simulator),
 `make place` and `make picture`, `make early`, `make check-floorplan`,
-`make scan-check`, `make reset-check`,
+`make scan-check`, `make reset-check`, `make cts` and `make check-insertion`
+(outside CI for now),
 `make cases` (writes the bench's cases again from the model). `build/` holds
 all output and is never committed.
 
