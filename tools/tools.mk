@@ -3,6 +3,7 @@ SYNTHESIS = gatesyn tools/synth.tcl
 
 # layout stages: laypnr runs one flow/*.tcl script and exits
 LAYOUT = laypnr -threads $(THREADS) -exit
+export LAYOUT_HOOKS := $(CURDIR)/tools/hooks
 
 # simulation: Poppy compiles and runs the bench at once, in four states, with the kit's models of the SRAM
 # and the clock gate cell, and without their timing checks
