@@ -5,19 +5,180 @@ source flow/open.tcl
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 
+# the memories' clock pins are kept out of the tree builder, which would balance them with the registers, and
+# get an early branch of their own below
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $memory_master} continue
+    foreach iterm [$inst getITerms] {
+        if {[string match $memory_clock_pins [[$iterm getMTerm] getName]]} {
+            lappend macro_pins $iterm
+        }
+    }
+}
+set macro_root [[lindex $macro_pins 0] getNet]
+foreach iterm $macro_pins {
+    if {[$iterm getNet] ne $macro_root} {
+        error "macro clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on [$macro_root getName]"
+    }
+    $iterm disconnect
+}
+puts "[llength $macro_pins] macro clock pins taken off [$macro_root getName]"
+
+# tree
+set tree_options {}
+source_hook clock_tree
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
-    -sink_clustering_size $tree_leaf_size -max_skew $tree_max_skew
-set tree_cells [expr {[llength [$block getInsts]] - $cells_before}]
+    -sink_clustering_size $tree_leaf_size {*}$tree_options
 
 # port budgets count from the mean arrival at the port registers, which the constraints find only once the tree
 # stands, so they are read again
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# nets of the macro branch's tree with the arrival at each driver, and the branch's register clock pins
+proc pin_of {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc arrival_at {iterm} {
+    get_property [pin_of $iterm] arrival_max_rise
+}
+proc branch_of {root} {
+    set nets [list $root]
+    set registers {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {[string match $::tree_buffer_pattern [[$inst getMaster] getName]]} {
+                lappend nets [[$inst getFirstOutput] getNet]
+            } else {
+                lappend registers $iterm
+            }
+        }
+    }
+    list $nets $registers
+}
+set tree_buffer_pattern sg13g2_buf_*
+lassign [branch_of $macro_root] branch_nets branch_registers
+set register_arrivals [lmap iterm $branch_registers {arrival_at $iterm}]
+set target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals] - $macro_lead}]
+puts [format "macro branch: %d nets, %d registers, target arrival %.3f ns" \
+    [llength $branch_nets] [llength $branch_registers] $target]
+
+# facing pairs share a channel, and one leaf buffer drives the four clock pins of a pair; it is placed legally
+# before its tap is chosen
+set macros [lsort -unique [lmap iterm $macro_pins {$iterm getInst}]]
+set macros [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $macros]
+set leaf_master [[ord::get_db] findMaster $macro_leaf_buffer]
+set leaves {}
+for {set pair 0} {$pair < [llength $macros] / 2} {incr pair} {
+    set pins {}
+    foreach inst [lrange $macros [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+        foreach iterm $macro_pins {
+            if {[$iterm getInst] eq $inst} {
+                lappend pins $iterm
+            }
+        }
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap iterm $pins {lindex [$iterm getAvgXY] 1}]] / [llength $pins])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap iterm $pins {lindex [$iterm getAvgXY] 2}]] / [llength $pins])}]
+    set leaf [odb::dbInst_create $block $leaf_master macro_clock_leaf_$pair]
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block macro_clock_$pair]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm X] connect $leaf_net
+    foreach iterm $pins {
+        $iterm connect $leaf_net
+    }
+    lappend leaves [list $leaf $pins]
+}
+global_connect
+detailed_placement
+
+# each round moves a leaf's input to the tree net whose arrival, with the wire to it and the leaf's own
+# measured delay, comes nearest the target; the gate's own net is left out, since a long wire there delays the
+# whole branch, and no net feeds two leaves
+set units [$block getDbUnitsPerMicron]
+proc mean_arrival {pins} {
+    expr {[tcl::mathop::+ {*}[lmap iterm $pins {arrival_at $iterm}]] / [llength $pins]}
+}
+for {set round 0} {$round < $macro_tap_rounds} {incr round} {
+    estimate_parasitics -placement
+    set taps {}
+    foreach net [lrange $branch_nets 1 end] {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            lappend taps [list $net [arrival_at $driver] {*}[lrange [$driver getAvgXY] 1 2]]
+        }
+    }
+    set moved 0
+    set used [dict create]
+    foreach entry $leaves {
+        set input [[lindex $entry 0] findITerm A]
+        if {[$input getNet] ne "NULL"} {
+            dict set used [[$input getNet] getName] 1
+        }
+    }
+    foreach entry $leaves {
+        lassign $entry leaf pins
+        set input [$leaf findITerm A]
+        if {[$input getNet] eq "NULL"} {
+            set leaf_delay $macro_leaf_delay
+        } else {
+            set leaf_delay [expr {[mean_arrival $pins] - [arrival_at $input]}]
+            if {abs([mean_arrival $pins] - $target) <= $macro_tap_tolerance} continue
+        }
+        lassign [$input getAvgXY] found x y
+        set best ""
+        foreach tap $taps {
+            lassign $tap net arrival tap_x tap_y
+            set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($units)}]
+            if {$distance > $macro_tap_reach} continue
+            if {[dict exists $used [$net getName]] && $net ne [$input getNet]} continue
+            set error [expr {abs($arrival + $distance * $macro_tap_wire_delay + $leaf_delay - $target)}]
+            if {$best eq "" || $error < $best_error} {
+                set best $net
+                set best_error $error
+            }
+        }
+        if {$best eq ""} {
+            error "no net of the macro branch within $macro_tap_reach um of [$leaf getName]"
+        }
+        if {$best ne [$input getNet]} {
+            if {[$input getNet] ne "NULL"} {
+                dict unset used [[$input getNet] getName]
+                $input disconnect
+            }
+            $input connect $best
+            dict set used [$best getName] 1
+            incr moved
+        }
+    }
+    puts "macro branch round $round: $moved leaves moved"
+}
+estimate_parasitics -placement
+set macro_arrivals {}
+foreach entry $leaves {
+    lassign $entry leaf pins
+    foreach iterm $pins {
+        lappend macro_arrivals [arrival_at $iterm]
+    }
+}
+set register_arrivals [lmap iterm $branch_registers {arrival_at $iterm}]
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set macro_mean [expr {[tcl::mathop::+ {*}$macro_arrivals] / [llength $macro_arrivals]}]
+set macro_summary [format "macro branch: registers %.3f ns, macros %.3f ns (%.3f to %.3f), lead %.3f ns" \
+    $register_mean $macro_mean [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] \
+    [expr {$register_mean - $macro_mean}]]
+puts $macro_summary
+set tree_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
 # clock nets, then setup and hold at both corners
-estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 repair_timing -setup
@@ -31,41 +192,8 @@ write_db $build_dir/cts.odb
 write_def $build_dir/cts.def
 
 # timing after the tree
-proc slack_summary {corner delay scratch} {
-    report_checks -path_delay $delay -corner $corner -group_path_count 1000000 -endpoint_path_count 1 \
-        -format end -digits 3 > $scratch
-    set worst ""
-    set total 0.0
-    set file [open $scratch]
-    while {[gets $file line] >= 0} {
-        if {[regexp {^\S+ \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $line -> slack]} {
-            if {$worst eq "" || $slack < $worst} {
-                set worst $slack
-            }
-            if {$slack < 0} {
-                set total [expr {$total + $slack}]
-            }
-        }
-    }
-    close $file
-    file delete $scratch
-    return [format "wns %7.3f tns %10.3f" $worst $total]
-}
-
-file mkdir $build_dir/reports
 estimate_parasitics -placement
-set report $build_dir/reports/cts_timing.txt
-set file [open $report w]
-puts $file "clock tree cells $tree_cells"
-puts $file "cells added by repair $repair_cells"
-foreach corner $corners {
-    puts $file "$corner setup [slack_summary $corner max $report.scratch]"
-    puts $file "$corner hold  [slack_summary $corner min $report.scratch]"
-}
-close $file
-foreach corner $corners {
-    report_checks -path_delay max -corner $corner -group_path_count 10 -sort_by_slack \
-        -format full_clock_expanded -fields {slew capacitance fanout} >> $report
-    report_checks -path_delay min -corner $corner -group_path_count 10 -sort_by_slack \
-        -format full_clock_expanded -fields {slew capacitance fanout} >> $report
-}
+source flow/timing_summary.tcl
+file mkdir $build_dir/reports
+timing_summary $build_dir/reports/cts_timing.txt \
+    [list "clock tree cells $tree_cells" "cells added by repair $repair_cells" $macro_summary]
