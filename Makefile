@@ -3,6 +3,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 8
+# the stage whose netlist the project's own checks read
+FINAL ?= final
 DESIGN ?= design.json
 BUILD := build/xsfe
 SUMS := $(BUILD)/sums
@@ -25,8 +27,11 @@ FORCE:
 
 COMMON := flow/settings.tcl flow/libraries.tcl flow/open.tcl constraints/xsfe.sdc
 
-.PHONY: all synth floorplan place cts check-insertion early check-floorplan picture clean cases model-test sim function ci scan-check reset-check
+.PHONY: all synth floorplan place cts route-global route eco gds check-insertion check-route check-sources signoff signoff-run idle-power early check-floorplan picture clean cases model-test sim function ci scan-check reset-check
 all: place
+
+NETLIST ?= $(BUILD)/$(FINAL).v
+include tools/equivalence.mk
 
 # synthesis
 synth: $(BUILD)/synth/xsfe.v
@@ -44,45 +49,80 @@ $(BUILD)/spares.odb: $(call sum,flow/spares.tcl $(COMMON) $(BUILD)/global.odb)
 $(BUILD)/stitched.odb: $(call sum,flow/scan_stitch.tcl $(COMMON) $(BUILD)/spares.odb)
 $(BUILD)/placed.odb: $(call sum,flow/detail_place.tcl $(COMMON) $(BUILD)/stitched.odb)
 $(BUILD)/reports/place_setup.txt: $(call sum,flow/report_place.tcl $(COMMON) $(BUILD)/placed.odb)
-$(BUILD)/cts.odb: $(call sum,flow/cts.tcl $(COMMON) $(BUILD)/placed.odb)
+$(BUILD)/cts.odb: $(call sum,flow/cts.tcl flow/timing_summary.tcl tools/hooks/clock_tree.tcl $(COMMON) $(BUILD)/placed.odb)
+$(BUILD)/route_global.odb: $(call sum,flow/route_global.tcl flow/timing_summary.tcl $(COMMON) $(BUILD)/cts.odb)
+$(BUILD)/routed.odb: $(call sum,flow/route_detail.tcl flow/timing_summary.tcl $(COMMON) $(BUILD)/route_global.odb)
+$(BUILD)/final.odb: $(call sum,flow/eco.tcl flow/timing_summary.tcl $(COMMON) $(BUILD)/routed.odb)
 
 STAGE_SCRIPT = $(firstword $(filter flow/%.tcl,$(patsubst $(SUMS)/%.sha256,%,$^)))
 $(BUILD)/setup.odb $(BUILD)/floorplan.odb $(BUILD)/scan.odb $(BUILD)/grid.odb $(BUILD)/global.odb \
-$(BUILD)/spares.odb $(BUILD)/stitched.odb $(BUILD)/placed.odb $(BUILD)/reports/place_setup.txt $(BUILD)/cts.odb:
+$(BUILD)/spares.odb $(BUILD)/stitched.odb $(BUILD)/placed.odb $(BUILD)/reports/place_setup.txt $(BUILD)/cts.odb \
+$(BUILD)/route_global.odb $(BUILD)/routed.odb $(BUILD)/final.odb:
 	@mkdir -p $(LOGS)
 	$(LAYOUT) $(STAGE_SCRIPT) 2>&1 | tee $(LOGS)/$(basename $(notdir $(STAGE_SCRIPT))).log
 
-$(BUILD)/scan.def $(BUILD)/placed.def $(BUILD)/cts.def: %.def: %.odb
+$(BUILD)/scan.def $(BUILD)/placed.def $(BUILD)/cts.def $(BUILD)/routed.def $(BUILD)/final.def: %.def: %.odb
 	@test -f $@
+
+# layout stream: the final DEF with the kit's cell and macro layouts
+PYTHON_EXE ?= python3
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+MEMORY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+$(BUILD)/xsfe.gds: $(call sum,flow/merge_gds.py $(BUILD)/final.def)
+	$(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/final.def --top $(TOP) --out $@ \
+	    --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	    --lef $(MEMORY)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	    --gds $(PLATFORM)/gds/sg13g2_stdcell.gds --gds $(MEMORY)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
+	    --map $(PLATFORM)/sg13g2.map 2>&1 | tee $(LOGS)/merge_gds.log
 
 floorplan: $(BUILD)/grid.odb
 place: $(BUILD)/reports/place_setup.txt
 cts: $(BUILD)/cts.odb
+route-global: $(BUILD)/route_global.odb
+route: $(BUILD)/routed.odb
+eco: $(BUILD)/final.odb
+gds: $(BUILD)/xsfe.gds
 
 # picture of the placed layout
 picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(call sum,flow/picture.tcl flow/settings.tcl $(BUILD)/placed.def)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
-# netlist of the placed design, and its scan chains traced from port to port
+# netlists of the placed and routed design, and their scan chains traced from port to port
 $(BUILD)/placed.v: $(call sum,flow/write_netlist.tcl $(COMMON) $(BUILD)/placed.odb)
+$(BUILD)/final.v: $(call sum,flow/write_netlist.tcl $(COMMON) $(BUILD)/final.odb)
+$(BUILD)/placed.v $(BUILD)/final.v:
 	@mkdir -p $(LOGS)
-	$(LAYOUT) flow/write_netlist.tcl 2>&1 | tee $(LOGS)/write_netlist.log
-$(BUILD)/reports/scan_chains.txt: $(BUILD)/placed.v
+	NETLIST_STAGE=$(basename $(@F)) $(LAYOUT) flow/write_netlist.tcl 2>&1 | tee $(LOGS)/write_netlist_$(basename $(@F)).log
+$(BUILD)/reports/%_scan_chains.txt: $(BUILD)/%.v
 	@test -f $@
 
 # checks
-scan-check: $(BUILD)/placed.v $(BUILD)/reports/scan_chains.txt
-	SIMULATE="$(SIMULATE)" scripts/scan_shift.sh $(BUILD)/placed.v $(BUILD)/reports/scan_chains.txt $(LOGS)/scan_shift.log
+# the project's own checks of the final netlist
+scan-check: $(BUILD)/$(FINAL).v $(BUILD)/reports/$(FINAL)_scan_chains.txt
+	SIMULATE="$(SIMULATE)" scripts/scan_shift.sh $(BUILD)/$(FINAL).v $(BUILD)/reports/$(FINAL)_scan_chains.txt \
+	    $(LOGS)/scan_shift.log
 
-reset-check: $(BUILD)/placed.v
-	SIMULATE="$(SIMULATE)" scripts/reset_check.sh $(BUILD)/placed.v $(LOGS)/reset_check.log
+reset-check: $(BUILD)/$(FINAL).v
+	SIMULATE="$(SIMULATE)" scripts/reset_check.sh $(BUILD)/$(FINAL).v $(LOGS)/reset_check.log
 
-check-floorplan: $(BUILD)/placed.def $(BUILD)/scan.def
-	openroad -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+check-floorplan: $(BUILD)/$(FINAL).def $(BUILD)/scan.def
+	PLACED_DEF=$(BUILD)/$(FINAL).def openroad -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl 2>&1 \
+	    | tee $(LOGS)/check_floorplan.log
 
-check-insertion: $(BUILD)/cts.def
-	openroad -no_splash -threads $(THREADS) -exit scripts/insertion_delay.tcl 2>&1 | tee $(LOGS)/insertion_delay.log
+# insertion delay on the routed layout's extracted wires
+check-insertion: $(BUILD)/final.def
+	INSERTION_DEF=$(BUILD)/final.def INSERTION_SPEF=$(BUILD)/final.spef openroad -no_splash -threads $(THREADS) \
+	    -exit scripts/insertion_delay.tcl 2>&1 | tee $(LOGS)/insertion_delay.log
+
+check-route: $(BUILD)/final.odb
+	python3 scripts/check_route.py --timing $(BUILD)/reports/final_timing.txt --drc $(BUILD)/reports/eco_drc.rpt \
+	    --pending signoff/pending 2>&1 | tee $(LOGS)/check_route.log
+
+# supply feed points of the sign-off, generated from the routed layout and committed; a changed grid fails here
+check-sources: $(BUILD)/final.def
+	python3 scripts/power_sources.py $(BUILD)/final.def $(BUILD)/power_sources.toml
+	cmp $(BUILD)/power_sources.toml signoff/power_sources.toml
 
 early: $(BUILD)/placed.def
 	signoff run -j $(THREADS) signoff/xsfe.toml --early $(BUILD)/placed.def
@@ -109,14 +149,26 @@ sim:
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
 
-# function group of the sign-off: lock, design, bench and mutants
+# function group of the sign-off: lock, design, bench, coverage and mutants
 function:
-	signoff run -j $(THREADS) signoff/xsfe.toml --only lock,design,bench,mutants,goals,faults
+	signoff run -j $(THREADS) signoff/xsfe.toml --only lock,design,bench,coverage,mutants,goals,faults
 
-# continuous integration: each step runs, and the last line counts them
-CI_STEPS = model-test sim function place check-floorplan scan-check reset-check early
-ci:
-	@passed=0; failed=0; for step in $(CI_STEPS); do \
+# each step runs, whatever the one before it did, and the last line counts them
+run_steps = @passed=0; failed=0; for step in $(1); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# the whole sign-off on the final layout, then the project's own checks of what it does not measure
+signoff-run: $(BUILD)/xsfe.gds $(BUILD)/final.def $(BUILD)/synth/xsfe.v
+	signoff run -j $(THREADS) signoff/xsfe.toml
+
+SIGNOFF_STEPS = signoff-run check-sources check-route check-floorplan check-insertion scan-check reset-check \
+	idle-power equivalence
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS))
+
+# continuous integration
+CI_STEPS = model-test sim function place early eco check-route check-floorplan scan-check reset-check equivalence
+ci:
+	$(call run_steps,$(CI_STEPS))

@@ -16,6 +16,28 @@ foreach inst [$block getInsts] {
     }
 }
 set macros [lmap entry [lsort -integer -index 0 $macros] {lindex $entry 1}]
+
+# each macro pin held at a constant gets a tie cell of its own, which then stands in the channel by its pin; a
+# shared tie would send a wire along the channel to its mouth for every such pin
+set tie_masters [list [lindex $tie_low 0] [lindex $tie_high 0]]
+set ties 0
+foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 2} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tie_masters} continue
+        incr ties
+        set tie [odb::dbInst_create $block [[$driver getInst] getMaster] macro_tie_$ties]
+        set tie_net [odb::dbNet_create $block macro_tie_$ties]
+        $iterm disconnect
+        $iterm connect $tie_net
+        [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+    }
+}
+global_connect
+puts "$ties macro pins got a tie cell of their own"
+
 set served [dict create]
 set taken {}
 foreach macro $macros {
@@ -99,6 +121,11 @@ for {set pair 0} {$pair < [llength $macros] / 2} {incr pair} {
         set cell [lindex $entry 1]
         $cell setPlacementStatus PLACED
         $group addInst $cell
+        # the repair would put a new tie of its own outside the group, at the channel's mouth
+        if {[[$cell getMaster] getName] in $tie_masters} {
+            $cell setDoNotTouch 1
+            [[$cell getFirstOutput] getNet] setDoNotTouch 1
+        }
     }
     puts "channel $pair: [llength [$group getInsts]] cells"
 }

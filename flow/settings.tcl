@@ -96,10 +96,37 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_root_buffer sg13g2_buf_16
 # the kit's fanout limit of 8 binds clock nets too, so no leaf buffer drives more than 8 sinks
 set tree_leaf_size 8
-# the builder spends skew on data paths unless it is bounded, and the port registers must stay within 300 ps of
+# skew bound, where the tree builder takes one: the port registers must stay within 300 ps of
 # their mean arrival
 set tree_max_skew 0.12
 # hold into the macros' address and write-data pins needs this margin to hold once the layout is routed
 set hold_margin 0.1
 # the specification's limit on insertion delay at the slow corner, in ns
 set insertion_limit 3.0
+# the macro branch leads the registers of its own gated branch by this much, so that the memories' long
+# clock-to-output has room before the read registers
+set macro_lead 0.4
+set macro_leaf_buffer sg13g2_buf_8
+# the channels between facing pairs are full, so a pair's leaf buffer lands beside the column; taps are sought
+# within this reach of it, and the wire to a tap is priced at 0.06 ps per um
+set macro_tap_reach 900.0
+set macro_tap_wire_delay 0.00006
+set macro_tap_rounds 5
+# a leaf buffer with its wire to the pins, before the first round measures it
+set macro_leaf_delay 0.3
+set macro_tap_tolerance 0.05
+
+# global routing
+# Metal2 carries the pin access, so it keeps the most room; Metal3 and Metal5 are all that leaves a macro channel
+# at its mouths, and the upper layers give a little for the grid's vias
+set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 50
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+
+# detailed routing
+set bottom_routing_layer Metal2
+set top_routing_layer Metal5
+# fill cells only, placed before detailed routing: the kit's decap cells break Metal1 spacing (M1.b)
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set extraction_rules $platform_dir/rcx_patterns.rules

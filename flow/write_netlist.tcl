@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set previous_stage placed
+set previous_stage $::env(NETLIST_STAGE)
 source flow/open.tcl
 
 set block [ord::get_db_block]
@@ -133,7 +133,7 @@ if {$unchained} {
 }
 
 file mkdir $build_dir/reports
-set report [open $build_dir/reports/scan_chains.txt w]
+set report [open $build_dir/reports/${previous_stage}_scan_chains.txt w]
 foreach line $lines {
     puts $report [join $line " "]
 }
@@ -145,4 +145,4 @@ if {[llength $failures]} {
 puts "scan chains: [llength $lines] chains closed, lengths [join [lmap line $lines {lindex $line 2}] { }]"
 
 # netlist with the stitched chains, signal pins only
-write_verilog $build_dir/placed.v
+write_verilog $build_dir/$previous_stage.v

@@ -324,7 +324,13 @@ proc kind {inst} {
     return $function
 }
 set kinds [lsort -unique [lmap inst $spares {kind $inst}]]
-set share [expr {100.0 * [llength $spares] / [llength [$block getInsts]]}]
+set logic 0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] < 0} {
+        incr logic
+    }
+}
+set share [expr {100.0 * [llength $spares] / $logic}]
 set far {}
 set stalls 0
 foreach net [$block getNets] {
@@ -347,6 +353,38 @@ foreach net [$block getNets] {
 check spares [expr {$share >= 2.0 && [llength $kinds] >= 5 && $stalls == $lanes && [llength $far] == 0}] \
     [format "%d cells, %.2f %% of instances, %d kinds, %d of %d lanes' %s; %s" [llength $spares] $share \
         [llength $kinds] $stalls $lanes $spare_stall_net [join [lrange $far 0 4] {; }]]
+
+# spare flops hang on clock nets that registers of the design already use, at the leaves once the tree stands
+set tree [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_*]] > 0}]
+set stray {}
+set spare_flops 0
+foreach inst $spares {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} continue
+    incr spare_flops
+    set net [$clock getNet]
+    set users 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getMTerm] ne [$clock getMTerm] || [$iterm getInst] eq $inst} continue
+        if {![string match spare_* [[$iterm getInst] getName]]} {
+            incr users
+        }
+    }
+    set driver [[[$net getFirstOutput] getInst] getMaster]
+    set leaf [expr {!$tree}]
+    foreach pattern $buffer_cells {
+        if {[string match $pattern [$driver getName]]} {
+            set leaf 1
+        }
+    }
+    if {$users == 0 || !$leaf} {
+        lappend stray "[$inst getName] on [$net getName]"
+    }
+}
+check spare_clocks [expr {$spare_flops > 0 && [llength $stray] == 0}] \
+    [format "%d spare flops, %s; off a shared %s: %s" $spare_flops \
+        [expr {$tree ? "clock tree built" : "no clock tree yet"}] [expr {$tree ? "leaf" : "clock net"}] \
+        [join [lrange $stray 0 4] {; }]]
 
 if {$failures} {
     puts "check_floorplan: $failures failed"

@@ -1,10 +1,15 @@
-include = "signoff/xsfe.limits.toml"
+include = ["signoff/xsfe.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+# the layout's build folder; a run on a kept copy names another
+[vars]
+layout = "build/xsfe"
+
 [files]
-synth = "build/xsfe/synth/xsfe.v"
-def = "build/xsfe/placed.def"
+synth = "$layout/synth/xsfe.v"
+def = "$layout/final.def"
+gds = "$layout/xsfe.gds"
 
 [[mode]]
 name = "func"

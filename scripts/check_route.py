@@ -1,0 +1,68 @@
+import argparse
+import os
+import re
+import sys
+
+
+def pending_items(path):
+    items = set()
+    with open(path) as rows:
+        for row in rows:
+            if row.strip() and not row.startswith("#"):
+                items.add(row.split()[0])
+    return items
+
+
+def main():
+    parser = argparse.ArgumentParser(description="hold the routed layout to zero router violations and no negative "
+                                                 "slack, unless the sign-off's pending list names the miss")
+    parser.add_argument("--timing", required=True, help="timing summary of the routed layout")
+    parser.add_argument("--drc", required=True, help="the router's report of violations left")
+    parser.add_argument("--pending", required=True)
+    parser.add_argument("--design", default="xsfe")
+    args = parser.parse_args()
+
+    for path in (args.timing, args.drc, args.pending):
+        if not os.path.isfile(path):
+            print(f"missing {path}")
+            print("ROUTE CHECK FAIL")
+            return 1
+    pending = pending_items(args.pending)
+    failures = []
+
+    with open(args.drc) as report:
+        violations = sum(1 for line in report if line.startswith("violation type:"))
+    print(f"FIGURE router_violations {violations}")
+    if violations and f"{args.design}:routing" not in pending:
+        failures.append(f"{violations} router violations")
+
+    slacks = {}
+    antennas = None
+    with open(args.timing) as summary:
+        for line in summary:
+            found = re.match(r"(\w+) (setup|hold)\s+wns\s+(-?[0-9.]+) tns\s+(-?[0-9.]+) failing (\d+)", line)
+            if found:
+                slacks[(found.group(1), found.group(2))] = float(found.group(3))
+            found = re.match(r"antenna violations (\d+)", line)
+            if found:
+                antennas = int(found.group(1))
+    if not slacks or antennas is None:
+        print(f"no slack or antenna lines in {args.timing}")
+        print("ROUTE CHECK FAIL")
+        return 1
+    for (corner, check), slack in sorted(slacks.items()):
+        print(f"FIGURE {check}_wns_{corner}_ns {slack:.3f}")
+        if slack < 0 and f"{args.design}:slack" not in pending:
+            failures.append(f"{check} slack {slack:.3f} ns at the {corner} corner")
+    print(f"FIGURE antenna_violations {antennas}")
+    if antennas and f"{args.design}:antenna" not in pending:
+        failures.append(f"{antennas} antenna violations")
+
+    for failure in failures:
+        print(f"not on the pending list: {failure}")
+    print("ROUTE CHECK " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
