@@ -25,7 +25,7 @@ $(SUMS)/%.sha256: % FORCE
 FORCE:
 .PRECIOUS: $(SUMS)/%.sha256
 
-COMMON := flow/settings.tcl flow/libraries.tcl flow/open.tcl constraints/xsfe.sdc
+COMMON := flow/settings.tcl flow/libraries.tcl flow/open.tcl tools/hooks/open.tcl constraints/xsfe.sdc
 
 .PHONY: all synth floorplan place cts route-global route eco gds check-insertion check-route check-sources signoff signoff-run idle-power early check-floorplan picture clean cases model-test sim function ci scan-check reset-check
 all: place
@@ -118,6 +118,12 @@ check-insertion: $(BUILD)/final.def
 check-route: $(BUILD)/final.odb
 	python3 scripts/check_route.py --timing $(BUILD)/reports/final_timing.txt --drc $(BUILD)/reports/eco_drc.rpt \
 	    --pending signoff/pending 2>&1 | tee $(LOGS)/check_route.log
+
+# idle power against the sustained run, on the final netlist and its extracted wires
+$(BUILD)/final.spef: $(BUILD)/final.odb
+	@test -f $@
+idle-power: $(BUILD)/$(FINAL).v $(BUILD)/$(FINAL).spef
+	SIMULATE="$(SIMULATE)" scripts/idle_power.sh $(BUILD)/$(FINAL).v $(BUILD)/$(FINAL).spef build/power
 
 # supply feed points of the sign-off, generated from the routed layout and committed; a changed grid fails here
 check-sources: $(BUILD)/final.def

@@ -22,10 +22,12 @@ Supplies
 ``VDD`` and ``VSS`` are the block's only supplies. They are pinned as
 TopMetal1 straps that run north to south, 2.2 um wide, at a pitch of 75.6 um
 set from 13.6 um inside the core's west edge. The chip's grid
-is expected to cross them with TopMetal2 straps running east to west; the
-block's IR-drop analysis takes its supply sources at those crossings, and the
-pitch that it assumes will be stated here once the first whole sign-off run
-has used it. The SRAMs' array supply ``VDDARRAY!`` is tied to ``VDD``.
+is expected to cross them with TopMetal2 straps running east to west, in
+``VDD`` and ``VSS`` pairs at a pitch of 100.8 um, ``VDD`` 25.2 um and ``VSS``
+75.6 um above the south end of the block's straps. The block's IR-drop
+analysis feeds each net at every crossing of its own straps, 648 points a
+net. A chip grid with a coarser pitch raises the drop and needs the analysis
+again. The SRAMs' array supply ``VDDARRAY!`` is tied to ``VDD``.
 
 Clocks and resets
 -----------------

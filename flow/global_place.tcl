@@ -29,7 +29,7 @@ foreach macro $macros {
         if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tie_masters} continue
         incr ties
         set tie [odb::dbInst_create $block [[$driver getInst] getMaster] macro_tie_$ties]
-        set tie_net [odb::dbNet_create $block macro_tie_$ties]
+        set tie_net [odb::dbNet_create $block macro_constant_$ties]
         $iterm disconnect
         $iterm connect $tie_net
         [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
@@ -105,29 +105,31 @@ foreach macro [dict keys $served] {
     }
 }
 
+# soft blockages keep the global placer's other logic out of the channels, while later repairs may still put
+# buffers there beside the pins they drive
+for {set pair 0} {$pair < [llength $macros] / 2} {incr pair} {
+    set lower [[lindex $macros [expr {2 * $pair}]] getBBox]
+    set upper [[lindex $macros [expr {2 * $pair + 1}]] getBBox]
+    set channel [odb::dbBlockage_create $block [$lower xMin] [expr {[$lower yMax] + $halo}] [$upper xMax] \
+        [expr {[$upper yMin] - $halo}]]
+    $channel setSoft
+}
+
 set_routing_layers -signal $signal_layers
 global_placement -timing_driven -routability_driven -density $place_density
 
-# the channel cells are free again, in a group for each channel that keeps them and the buffers that later
-# steps give them there
-for {set pair 0} {$pair < [llength $macros] / 2} {incr pair} {
-    set lower [lindex $macros [expr {2 * $pair}]]
-    set upper [lindex $macros [expr {2 * $pair + 1}]]
-    set region [odb::dbRegion_create $block channel_$pair]
-    odb::dbBox_create $region [[$lower getBBox] xMin] [expr {[[$lower getBBox] yMax] + $halo}] \
-        [[$upper getBBox] xMax] [expr {[[$upper getBBox] yMin] - $halo}]
-    set group [odb::dbGroup_create $region channel_$pair]
-    foreach entry [concat [dict get $served $lower] [dict get $served $upper]] {
+# the channel cells are free again; no region holds them, since buffers that later repairs give their nets could
+# not join one and were placed outside the channel, up to 800 um from the macro pin they drive
+foreach macro $macros {
+    foreach entry [dict get $served $macro] {
         set cell [lindex $entry 1]
         $cell setPlacementStatus PLACED
-        $group addInst $cell
-        # the repair would put a new tie of its own outside the group, at the channel's mouth
+        # the repair would put a new tie of its own outside the channel, at its mouth
         if {[[$cell getMaster] getName] in $tie_masters} {
             $cell setDoNotTouch 1
             [[$cell getFirstOutput] getNet] setDoNotTouch 1
         }
     }
-    puts "channel $pair: [llength [$group getInsts]] cells"
 }
 
 write_db $build_dir/global.odb

@@ -9,3 +9,4 @@ proc source_hook {name} {
         uplevel #0 [list source $::env(LAYOUT_HOOKS)/$name.tcl]
     }
 }
+source_hook open

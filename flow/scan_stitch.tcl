@@ -167,7 +167,7 @@ foreach {chain units} $chains {
     set tied [$out getNet]
     $out disconnect
     $out connect $previous
-    if {$tied ne "NULL" && [llength [$tied getITerms]] == 1} {
+    if {$tied ne "NULL" && [llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
         set tie [[lindex [$tied getITerms] 0] getInst]
         if {[[$tie getMaster] getName] ne [lindex $tie_low 0]} {
             error "scan stitch: scan_out\[$chain\] was driven by [$tie getName], not by a tie cell"
