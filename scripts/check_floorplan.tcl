@@ -172,14 +172,30 @@ foreach layer [concat [lsort -unique $layers] [list $lowest $highest]] {
         lappend outside $layer
     }
 }
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    foreach shape [[$net getWire] getShapes] {
-        if {![$shape isVia] && [string tolower [[$shape getTechLayer] getName]] ni $allowed} {
-            lappend outside "[$net getName] on [[$shape getTechLayer] getName]"
+
+# wires as the DEF gives them: signals on the routing layers, supplies on Metal1 rails, Metal5 and TopMetal1
+set supply_layers {metal1 metal5 topmetal1}
+set section ""
+set file [open $placed_def]
+while {[gets $file line] >= 0} {
+    if {[regexp {^(SPECIALNETS|NETS) } $line -> section]} continue
+    if {[regexp {^END (SPECIALNETS|NETS)} $line]} {
+        set section ""
+        continue
+    }
+    if {$section eq ""} continue
+    # a supply entry of width 0 is a via placed on that layer, not a wire
+    foreach {match layer width} [regexp -all -inline {(?:ROUTED|NEW) (\S+) (\d+|\()} $line] {
+        set layer [string tolower $layer]
+        if {$section eq "NETS" && $layer ni $allowed} {
+            lappend outside "signal wire on $layer"
+        } elseif {$section eq "SPECIALNETS" && $width ne "0" && $layer ni $supply_layers} {
+            lappend outside "supply wire on $layer"
         }
     }
 }
+close $file
+set outside [lsort -unique $outside]
 check layers [expr {[llength $outside] == 0}] "signals $signal_layers, pins on [lsort -unique $layers]; outside: [lrange $outside 0 4]"
 
 # scan chains: traced from each scan_in through buffers, SCD and Q to its scan_out
@@ -369,6 +385,10 @@ foreach inst $spares {
         if {![string match spare_* [[$iterm getInst] getName]]} {
             incr users
         }
+    }
+    if {[$net getFirstOutput] eq "NULL"} {
+        lappend stray "[$inst getName] on undriven [$net getName]"
+        continue
     }
     set driver [[[$net getFirstOutput] getInst] getMaster]
     set leaf [expr {!$tree}]

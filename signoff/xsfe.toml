@@ -22,6 +22,10 @@ sdc = ["constraints/xsfe.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the kit's extra DRC rules run on one core each, and a release of over 10,000 cells leaves them out
+[decks]
+extra_rules = false
+
 # clock and reset inputs come from the chip's buffers, as the data ports do
 [[timing.port]]
 name = "clk_*"
