@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-THREADS ?= 8
+THREADS ?= 6
 # the stage whose netlist the project's own checks read
 FINAL ?= final
 DESIGN ?= design.json

@@ -114,7 +114,7 @@ proc make_cell {master name} {
 }
 proc make_tie {master pin name} {
     set cell [make_cell $master $name]
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_net]
     [$cell findITerm $pin] connect $net
     $cell setDoNotTouch 1
     return $net

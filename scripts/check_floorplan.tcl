@@ -198,6 +198,19 @@ close $file
 set outside [lsort -unique $outside]
 check layers [expr {[llength $outside] == 0}] "signals $signal_layers, pins on [lsort -unique $layers]; outside: [lrange $outside 0 4]"
 
+# names: a netlist can't hold an instance and a net of one name
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+    dict set instance_names [$inst getName] 1
+}
+set shared {}
+foreach net [$block getNets] {
+    if {[dict exists $instance_names [$net getName]]} {
+        lappend shared [$net getName]
+    }
+}
+check names [expr {[llength $shared] == 0}] "[llength $shared] nets named as an instance: [lrange $shared 0 4]"
+
 # scan chains: traced from each scan_in through buffers, SCD and Q to its scan_out
 proc clock_port {net} {
     while {[llength [$net getBTerms]] == 0} {
