@@ -360,12 +360,17 @@ Lanes
 
 Each lane has four stream buffers, one for each subpacket, each with its own
 bit pointer, its window register and prefetch of up to two words. Prefetch of a
-stream stops at its subpacket's end. The count pointer loop (leading-ones
-detect, length add, window shift) and the data pointer loop each close in one
-cycle, as flat logic behind the window register, with the shift amount taken
-from the previous cycle's pointer and no arbitration inside the loop. A lane
-decodes one code group a cycle when its windows hold the bits that the group
-needs, and sends at most one beat a cycle.
+stream stops at its subpacket's end. The count pointer loop and the data
+pointer loop each close in one cycle, as flat logic behind the window registers
+with no arbitration inside the loop. The count loop masks the two oldest count
+words below the pointer and finds the first zero in them, and the bit after
+that zero is the next pointer, so the leading-ones detect gives the new pointer
+without a window shift or a length add. The unary value and its bitplane count
+are taken from the same zero's place, beside the loop, and the predictor from
+the line above is registered a cycle ahead of its group. The data loop adds
+four bits a plane to its pointer. A lane decodes one code group a cycle when
+its windows hold the bits that the group needs, and sends at most one beat a
+cycle.
 
 The end-of-subpacket flag (``end_of_subpacket``) is one register a lane. It is
 set when a decoding step needs more bits than a stream's window holds and every
@@ -570,7 +575,7 @@ Dispatch to lanes (for each lane i):
 signal                              width   meaning
 ==================================  ======  ==============================================
 ``lane_job_valid``, ``job``         1, job  a job is offered to the lane (level)
-``lane_job_ready``                  1       level from the lane: idle and able to load
+``lane_job_ready``                  1       registered level from the lane: idle and able to load
 ``lane_job_done``                   1       the lane has decoded the job's last code group
 ``lane_abort``                      1       the lane's job is dropped
 ``drop_notice``                     1       any drop or flush: set the lane's resume flag

@@ -101,6 +101,7 @@ module unpack_lane
   logic [STREAMS-1:0]           job_first_stream;
   logic [1:0]                   job_first_index;
   logic [9:0]                   job_base_position;
+  logic [9:0]                   job_first_length;
 
   logic                         starting;
   logic [STREAMS-1:0]           first_stream;
@@ -115,6 +116,10 @@ module unpack_lane
   logic [STREAMS-1:0]           job_later_streams;
   logic [STREAMS-1:0]           job_second_stream;
   logic [STREAMS-1:0][8:0]      words_left;
+  logic [STREAMS-1:0]           words_some;
+  logic [STREAMS-1:0]           words_many;
+  logic [STREAMS-1:0]           words_remain;
+  logic [3:0]                   job_bank_base;
   logic [STREAMS-1:0][2:0]      outstanding;
   logic [STREAMS-1:0][2:0]      outstanding_next;
   logic [STREAMS-1:0][2:0]      outstanding_now;
@@ -137,14 +142,18 @@ module unpack_lane
   logic                         first_load;
   logic                         fetch_request_next;
   logic                         fetches_idle;
+  logic                         lane_job_ready_next;
   logic [STREAMS-1:0]           push;
   logic                         buffer_clear;
 
   logic                         significance_view;
+  logic [4:0]                   significance_pointer;
   logic [1:0]                   significance_held;
-  logic [31:0]                  count_view;
+  logic [3:0]                   count_view;
+  logic [2:0][31:0]             count_words;
   logic [4:0]                   count_pointer;
   logic [1:0]                   count_held;
+  logic [6:0]                   count_total;
   logic [59:0]                  data_view;
   logic [4:0]                   data_pointer;
   logic [2:0]                   data_held;
@@ -158,6 +167,7 @@ module unpack_lane
   logic                         final_band;
   logic [2:0]                   significance_position;
   logic [7:0]                   group;
+  logic [7:0]                   group_next;
   logic                         significance_flag;
   logic [7:0][8:0]              band_groups;
   logic [7:0][3:0]              truncation_table;
@@ -172,8 +182,6 @@ module unpack_lane
   logic                         flag;
   logic                         coded;
   logic [3:0]                   top;
-  logic [5:0]                   count_length;
-  logic                         count_terminated;
   logic [3:0]                   planes;
   logic                         count_ready;
   logic                         top_ready;
@@ -194,6 +202,7 @@ module unpack_lane
   logic                         data_ready;
   logic                         data_advance;
   logic [14:0]                  plane_mask;
+  logic [14:0]                  coded_planes;
   logic [3:0][14:0]             column;
   logic [3:0][14:0]             magnitude;
   logic [3:0]                   nonzero;
@@ -208,6 +217,8 @@ module unpack_lane
   logic [7:0]                   sign_stage_group;
   logic [2:0]                   sign_count;
   logic [6:0]                   sign_total;
+  logic [2:0]                   sign_room;
+  logic [4:0]                   sign_fits;
   logic                         sign_ready;
   logic                         sign_advance;
   logic [3:0]                   sign;
@@ -216,6 +227,8 @@ module unpack_lane
 
   logic                         detect;
   logic [7:0]                   detect_group;
+  logic                         detect_earlier;
+  logic [2:0]                   earlier;
   logic [7:0]                   overrun_group;
 
   logic                         header_pending;
@@ -235,8 +248,6 @@ module unpack_lane
   logic                         skid_last;
 
   logic                         entry_valid;
-  logic [3:0]                   entry_count;
-  logic [7:0]                   entry_group;
   logic                         entry_complete;
   logic                         entry_write;
   logic [31:0]                  counts;
@@ -247,6 +258,7 @@ module unpack_lane
   logic [1:0]                   top_held;
   logic [1:0]                   top_claimed;
   logic [1:0][31:0]             top_word;
+  logic [31:0]                  top_word_next;
   logic [2:0][31:0]             top_filled;
   logic [5:0]                   top_request_word;
   logic [5:0]                   above_progress;
@@ -262,7 +274,6 @@ module unpack_lane
   assign fetch_stall = skid_valid;
 
   // job load and drop
-  assign lane_job_ready = !job_active && fetches_idle && !count_read_valid && (reads_in_flight == 3'd0) && !fetch_stall;
   assign load = lane_job_valid && lane_job_ready && !flush;
   assign abort = job_active && (lane_abort || flush);
 
@@ -280,6 +291,13 @@ module unpack_lane
       if (job_first_stream[x]) begin
         job_first_index = 2'(x);
       end
+    end
+    if (job_first_stream[0]) begin
+      job_first_length = word_position({1'b0, job.significance_words});
+    end else if (job_first_stream[1]) begin
+      job_first_length = word_position({1'b0, job.count_words});
+    end else begin
+      job_first_length = word_position({1'b0, job.data_words});
     end
   end
 
@@ -303,7 +321,9 @@ module unpack_lane
       second_stream <= '0;
       base_position <= '0;
       length_position <= '0;
+      first_length <= '0;
       above_slot <= '0;
+      job_bank_base <= '0;
     end else if (load) begin
       job_precinct <= job.precinct[1:0];
       job_packet <= job.packet;
@@ -323,7 +343,9 @@ module unpack_lane
       length_position[0] <= word_position({1'b0, job.significance_words});
       length_position[1] <= word_position({1'b0, job.count_words});
       length_position[2] <= word_position({1'b0, job.data_words});
+      first_length <= job_first_length;
       above_slot <= job.precinct[1:0] - 2'd1;
+      job_bank_base <= {job.packet, 1'b0} + 4'(job.packet);
     end
   end
 
@@ -333,16 +355,6 @@ module unpack_lane
   assign start_position[1] = position_sum(base_position, length_position[0], 10'd0, 10'd0);
   assign start_position[2] = position_sum(base_position, length_position[0], length_position[1], 10'd0);
   assign start_position[3] = position_sum(base_position, length_position[0], length_position[1], length_position[2]);
-
-  always_comb begin
-    if (first_stream[0]) begin
-      first_length = length_position[0];
-    end else if (first_stream[1]) begin
-      first_length = length_position[1];
-    end else begin
-      first_length = length_position[2];
-    end
-  end
 
   assign second_start = position_sum(base_position, first_length, 10'd0, 10'd0);
   assign request_position = starting ? second_start : position_now[chosen];
@@ -356,7 +368,8 @@ module unpack_lane
       end else begin
         position_now[x] = step[x] ? next_position(position[x]) : position[x];
       end
-      words_now[x] = (step[x] && words_left[x] != 9'd0) ? words_left[x] - 9'd1 : words_left[x];
+      words_now[x] = (step[x] && words_some[x]) ? words_left[x] - 9'd1 : words_left[x];
+      words_remain[x] = step[x] ? words_many[x] : words_some[x];
       outstanding_now[x] = outstanding[x] + 3'(step[x]);
     end
   end
@@ -378,13 +391,13 @@ module unpack_lane
   always_comb begin
     for (int x = 0; x < STREAMS; x++) begin
       fill[x] = 4'(words_held[x]) + 4'(outstanding_now[x]);
-      starved[x] = lack[x] && (words_now[x] == 9'd0) && (outstanding_now[x] == 3'd0);
+      starved[x] = lack[x] && !words_remain[x] && (outstanding_now[x] == 3'd0);
       // a word past the subpacket's end is asked for a cycle after end_of_subpacket is set, and only on demand
       if (starting) begin
         wanted[x] = job_active && second_stream[x];
       end else begin
         wanted[x] = job_active && stream_open[x] && (fill[x] < slots[x])
-                    && ((words_now[x] != 9'd0)
+                    && (words_remain[x]
                         || (end_of_subpacket && starved_before[x] && outstanding_now[x] == 3'd0));
       end
       urgent[x] = wanted[x] && (fill[x] == 4'd0);
@@ -454,22 +467,29 @@ module unpack_lane
       fetch_row <= job_base_position[9:2];
       fetch_stream <= job_first_index;
     end else if (request_load) begin
-      fetch_bank <= {job_packet, 1'b0} + 4'(job_packet) + 4'(request_position[1:0]);
+      fetch_bank <= job_bank_base + 4'(request_position[1:0]);
       fetch_row <= request_position[9:2];
       fetch_stream <= chosen;
     end
   end
 
+  // whether a stream has one or more than one word left to fetch, kept beside the count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       words_left <= '0;
+      words_some <= '0;
+      words_many <= '0;
       position <= '0;
     end else begin
       for (int x = 0; x < STREAMS; x++) begin
         if (load) begin
           words_left[x] <= job_words[x] - 9'(job_first_stream[x]);
+          words_some[x] <= job_words[x] > 9'(job_first_stream[x]);
+          words_many[x] <= job_words[x] > 9'(job_first_stream[x]) + 9'd1;
         end else begin
           words_left[x] <= words_now[x];
+          words_some[x] <= words_now[x] != 9'd0;
+          words_many[x] <= words_now[x] > 9'd1;
         end
         position[x] <= position_now[x];
       end
@@ -495,15 +515,16 @@ module unpack_lane
     .push      (push[0]),
     .push_data (fetch_return_data),
     .advance   (count_advance && significance_start),
-    .consume   (6'd1),
+    .total     ({2'b00, significance_pointer} + 7'd1),
     .view      (significance_view),
-    .pointer   (),
+    .slot      (),
+    .pointer   (significance_pointer),
     .words     (significance_held)
   );
 
   lane_stream_buffer #(
     .SLOTS (COUNT_SLOTS),
-    .VIEW  (32)
+    .VIEW  (4)
   ) u_count (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -511,8 +532,9 @@ module unpack_lane
     .push      (push[1]),
     .push_data (fetch_return_data),
     .advance   (count_advance),
-    .consume   (count_length),
+    .total     (count_total),
     .view      (count_view),
+    .slot      (count_words),
     .pointer   (count_pointer),
     .words     (count_held)
   );
@@ -527,8 +549,9 @@ module unpack_lane
     .push      (push[2]),
     .push_data (fetch_return_data),
     .advance   (data_advance),
-    .consume   ({data_stage_planes, 2'b00}),
+    .total     (data_total[6:0]),
     .view      (data_view),
+    .slot      (),
     .pointer   (data_pointer),
     .words     (data_held)
   );
@@ -543,8 +566,9 @@ module unpack_lane
     .push      (push[3]),
     .push_data (fetch_return_data),
     .advance   (sign_advance),
-    .consume   ({3'd0, sign_count}),
+    .total     (sign_total),
     .view      (sign_view),
+    .slot      (),
     .pointer   (sign_pointer),
     .words     (sign_held)
   );
@@ -558,30 +582,22 @@ module unpack_lane
   assign significance_ready = !significance_start || (significance_held != 2'd0);
   assign flag = significance_start ? significance_view : significance_flag;
   assign coded = !(band_significance && flag);
-  assign top = top_word[0][{group[2:0], 2'b00} +: 4];
 
   lane_count_decode u_count_decode (
-    .view       (count_view),
-    .raw        (job_raw),
-    .vertical   (band_vertical),
-    .coded      (coded),
-    .truncation (band_truncation),
-    .top        (top),
-    .length     (count_length),
-    .terminated (count_terminated),
-    .planes     (planes)
+    .view        (count_view),
+    .first_word  (count_words[0]),
+    .second_word (count_words[1]),
+    .pointer     (count_pointer),
+    .held        (count_held),
+    .raw         (job_raw),
+    .vertical    (band_vertical),
+    .coded       (coded),
+    .truncation  (band_truncation),
+    .top         (top),
+    .ready       (count_ready),
+    .total       (count_total),
+    .planes      (planes)
   );
-
-  // a unary code is whole once its zero is in view or the view is full, and a raw count once four bits are held
-  always_comb begin
-    if (!coded) begin
-      count_ready = 1'b1;
-    end else if (job_raw) begin
-      count_ready = (count_held >= 2'd2) || (count_held == 2'd1 && count_pointer <= 5'd28);
-    end else begin
-      count_ready = count_terminated || (count_held >= 2'd2) || (count_held == 2'd1 && count_pointer == 5'd0);
-    end
-  end
 
   assign top_ready = !top_needed || (top_held != 2'd0);
   assign line_end = band_remaining == 9'd0;
@@ -609,7 +625,6 @@ module unpack_lane
       band_remaining <= '0;
       final_band <= 1'b0;
       significance_position <= '0;
-      group <= '0;
       significance_flag <= 1'b0;
       band_truncation <= '0;
       band_vertical <= 1'b0;
@@ -624,9 +639,7 @@ module unpack_lane
       band_significance <= job.significance[0] && !job.raw;
       band_index <= job.first_band;
       significance_position <= 3'd0;
-      group <= 8'd0;
     end else if (count_advance) begin
-      group <= group + 8'd1;
       if (line_end) begin
         if (!final_band) begin
           band <= band + 3'd1;
@@ -648,6 +661,24 @@ module unpack_lane
     end
   end
 
+  // group number within the packet
+  always_comb begin
+    group_next = group;
+    if (load) begin
+      group_next = 8'd0;
+    end else if (count_advance) begin
+      group_next = group + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group <= '0;
+    end else begin
+      group <= group_next;
+    end
+  end
+
   // counts to the line store, merged a cycle after decoding
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -659,19 +690,16 @@ module unpack_lane
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_count <= '0;
-      entry_group <= '0;
       entry_complete <= 1'b0;
     end else if (count_advance) begin
-      entry_count <= band_truncation + planes;
-      entry_group <= group;
       entry_complete <= word_complete;
     end
   end
 
+  // the data stage holds the entry's group and count for as long as the entry is valid
   always_comb begin
     counts_with_new = counts;
-    counts_with_new[{entry_group[2:0], 2'b00} +: 4] = entry_count;
+    counts_with_new[{data_stage_group[2:0], 2'b00} +: 4] = data_stage_e;
   end
 
   // a write of a dropped job is withdrawn before its grant, because the slot may go to a new precinct first
@@ -699,7 +727,7 @@ module unpack_lane
       count_write_word <= '0;
       count_write_data <= '0;
     end else if (entry_write) begin
-      count_write_word <= entry_group[7:3];
+      count_write_word <= data_stage_group[7:3];
       count_write_data <= counts_with_new;
     end
   end
@@ -772,6 +800,17 @@ module unpack_lane
     end
   end
 
+  // the group's count of the line above is picked a cycle early, from the next group number and word
+  assign top_word_next = top_pop ? top_filled[1] : top_filled[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      top <= '0;
+    end else begin
+      top <= top_word_next[{group_next[2:0], 2'b00} +: 4];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_read_word <= '0;
@@ -780,11 +819,10 @@ module unpack_lane
       if (read_load) begin
         count_read_word <= top_request_word[4:0];
       end
+      top_word[0] <= top_word_next;
       if (top_pop) begin
-        top_word[0] <= top_filled[1];
         top_word[1] <= top_filled[2];
       end else begin
-        top_word[0] <= top_filled[0];
         top_word[1] <= top_filled[1];
       end
     end
@@ -795,15 +833,18 @@ module unpack_lane
   assign data_ready = data_total <= {data_held, 5'd0};
   assign data_advance = data_stage_valid && data_ready && (!sign_stage_valid || sign_advance) && !fetch_stall;
   assign lack[2] = data_stage_valid && !data_ready;
+  assign data_stage_e = data_stage_truncation + data_stage_planes;
   assign plane_mask = 15'h7fff << data_stage_truncation;
+  assign coded_planes = ~(15'h7fff >> data_stage_planes);
 
+  // a coefficient is nonzero when any of the group's first planes has its bit set
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       for (int i = 0; i < 15; i++) begin
         column[j][14 - i] = data_view[59 - 4 * i - j];
       end
       magnitude[j] = (column[j] >> (4'd15 - data_stage_e)) & plane_mask;
-      nonzero[j] = magnitude[j] != 15'd0;
+      nonzero[j] = (column[j] & coded_planes) != 15'd0;
     end
   end
 
@@ -821,7 +862,6 @@ module unpack_lane
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      data_stage_e <= '0;
       data_stage_planes <= '0;
       data_stage_truncation <= '0;
       data_stage_band <= '0;
@@ -829,7 +869,6 @@ module unpack_lane
       data_stage_last <= 1'b0;
       data_stage_group <= '0;
     end else if (count_advance) begin
-      data_stage_e <= band_truncation + planes;
       data_stage_planes <= planes;
       data_stage_truncation <= band_truncation;
       data_stage_band <= band_index;
@@ -843,7 +882,31 @@ module unpack_lane
   assign sign_count = 3'(sign_stage_nonzero[0]) + 3'(sign_stage_nonzero[1]) + 3'(sign_stage_nonzero[2])
                       + 3'(sign_stage_nonzero[3]);
   assign sign_total = {2'b00, sign_pointer} + 7'(sign_count);
-  assign sign_ready = sign_total <= {sign_held, 5'd0};
+
+  // bits held past the pointer, up to four, against the number of nonzero coefficients
+  always_comb begin
+    if (sign_held >= 2'd2) begin
+      sign_room = 3'd4;
+    end else if (sign_held == 2'd1) begin
+      sign_room = (sign_pointer <= 5'd28) ? 3'd4 : 3'(6'd32 - 6'(sign_pointer));
+    end else begin
+      sign_room = 3'd0;
+    end
+  end
+
+  always_comb begin
+    logic [3:0] bits;
+    bits = sign_stage_nonzero;
+    sign_fits[0] = bits == 4'd0;
+    sign_fits[1] = !((bits[0] && bits[1]) || (bits[0] && bits[2]) || (bits[0] && bits[3]) || (bits[1] && bits[2])
+                     || (bits[1] && bits[3]) || (bits[2] && bits[3]));
+    sign_fits[2] = !((bits[0] && bits[1] && bits[2]) || (bits[0] && bits[1] && bits[3])
+                     || (bits[0] && bits[2] && bits[3]) || (bits[1] && bits[2] && bits[3]));
+    sign_fits[3] = bits != 4'hf;
+    sign_fits[4] = 1'b1;
+  end
+
+  assign sign_ready = sign_fits[sign_room];
   assign sign_advance = sign_stage_valid && sign_ready && !header_pending && !fetch_stall;
   assign lack[3] = sign_stage_valid && !sign_ready;
 
@@ -891,13 +954,20 @@ module unpack_lane
   end
 
   // the earliest group that ran past a subpacket's end marks itself and every later group
+  assign earlier[0] = group < overrun_group;
+  assign earlier[1] = data_stage_group < overrun_group;
+  assign earlier[2] = sign_stage_group < overrun_group;
+
   always_comb begin
     if (starved[3]) begin
       detect_group = sign_stage_group;
+      detect_earlier = earlier[2];
     end else if (starved[2]) begin
       detect_group = data_stage_group;
+      detect_earlier = earlier[1];
     end else begin
       detect_group = group;
+      detect_earlier = earlier[0];
     end
   end
 
@@ -910,7 +980,7 @@ module unpack_lane
     end else if (load || flush) begin
       end_of_subpacket <= 1'b0;
       overrun_group <= '0;
-    end else if (detect && (!end_of_subpacket || detect_group < overrun_group)) begin
+    end else if (detect && (!end_of_subpacket || detect_earlier)) begin
       end_of_subpacket <= 1'b1;
       overrun_group <= detect_group;
     end
@@ -1027,13 +1097,19 @@ module unpack_lane
   assign job_active_next = load || (job_active && !abort && !(decoded && fetches_idle && !count_write_valid
                                                              && !count_read_valid && (reads_in_flight == 3'd0)));
 
+  // the lane takes a job once it is idle with nothing in flight, decided a cycle ahead
+  assign lane_job_ready_next = !job_active_next && (outstanding_next == '0) && !request_load && !count_read_valid_next
+                               && (reads_in_flight_next == 3'd0) && !skid_valid_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_active <= 1'b0;
+      lane_job_ready <= 1'b1;
       lane_job_done <= 1'b0;
       lane_busy <= 1'b0;
     end else begin
       job_active <= job_active_next;
+      lane_job_ready <= lane_job_ready_next;
       lane_job_done <= job_active && !job_active_next && !abort;
       lane_busy <= job_active_next || fetch_request_next || (outstanding_next != '0) || lane_valid_next
                    || count_read_valid_next || (reads_in_flight_next != 3'd0) || count_write_valid_next;
