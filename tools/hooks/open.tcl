@@ -4,3 +4,6 @@ set_signoff_aim
 
 # repair may spend area for period: the core keeps about a third of its rows free
 set_opt_config -area_per_period 10
+
+# every port keeps a buffer of its own, which the sign-off asks for and the aim above would otherwise leave out
+set_opt_config -keep_port_buffers 1
