@@ -27,7 +27,7 @@ FORCE:
 
 COMMON := flow/settings.tcl flow/libraries.tcl flow/open.tcl tools/hooks/open.tcl constraints/xsfe.sdc
 
-.PHONY: all synth floorplan place cts route-global route eco gds check-insertion check-route check-sources signoff signoff-run idle-power early check-floorplan picture clean cases model-test sim function ci scan-check reset-check
+.PHONY: all synth floorplan place cts route-global route eco gds check-insertion check-route check-sources signoff signoff-run idle-power slack early check-floorplan picture clean cases model-test sim function ci scan-check reset-check
 all: place
 
 NETLIST ?= $(BUILD)/$(FINAL).v
@@ -125,6 +125,10 @@ $(BUILD)/final.spef: $(BUILD)/final.odb
 idle-power: $(BUILD)/$(FINAL).v $(BUILD)/$(FINAL).spef
 	SIMULATE="$(SIMULATE)" scripts/idle_power.sh $(BUILD)/$(FINAL).v $(BUILD)/$(FINAL).spef build/power
 
+# the sign-off's own timing of the final layout, in both modes at every corner
+slack: $(BUILD)/final.def $(BUILD)/synth/xsfe.v
+	signoff run -j $(THREADS) signoff/xsfe.toml --only slack --out build/signoff/slack
+
 # supply feed points of the sign-off, generated from the routed layout and committed; a changed grid fails here
 check-sources: $(BUILD)/final.def
 	python3 scripts/power_sources.py $(BUILD)/final.def $(BUILD)/power_sources.toml
@@ -175,6 +179,6 @@ signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
 # continuous integration
-CI_STEPS = model-test sim function place early eco check-route check-floorplan scan-check reset-check equivalence
+CI_STEPS = model-test sim function place early eco check-route slack check-floorplan scan-check reset-check equivalence
 ci:
 	$(call run_steps,$(CI_STEPS))
