@@ -49,10 +49,10 @@ $(BUILD)/spares.odb: $(call sum,flow/spares.tcl $(COMMON) $(BUILD)/global.odb)
 $(BUILD)/stitched.odb: $(call sum,flow/scan_stitch.tcl $(COMMON) $(BUILD)/spares.odb)
 $(BUILD)/placed.odb: $(call sum,flow/detail_place.tcl $(COMMON) $(BUILD)/stitched.odb)
 $(BUILD)/reports/place_setup.txt: $(call sum,flow/report_place.tcl $(COMMON) $(BUILD)/placed.odb)
-$(BUILD)/cts.odb: $(call sum,flow/cts.tcl flow/timing_summary.tcl tools/hooks/clock_tree.tcl $(COMMON) $(BUILD)/placed.odb)
+$(BUILD)/cts.odb: $(call sum,flow/cts.tcl flow/timing_summary.tcl flow/macro_branch.tcl tools/hooks/clock_tree.tcl $(COMMON) $(BUILD)/placed.odb)
 $(BUILD)/route_global.odb: $(call sum,flow/route_global.tcl flow/timing_summary.tcl $(COMMON) $(BUILD)/cts.odb)
 $(BUILD)/routed.odb: $(call sum,flow/route_detail.tcl flow/timing_summary.tcl $(COMMON) $(BUILD)/route_global.odb)
-$(BUILD)/final.odb: $(call sum,flow/eco.tcl flow/timing_summary.tcl $(COMMON) $(BUILD)/routed.odb)
+$(BUILD)/final.odb: $(call sum,flow/eco.tcl flow/timing_summary.tcl flow/macro_branch.tcl $(COMMON) $(BUILD)/routed.odb)
 
 STAGE_SCRIPT = $(firstword $(filter flow/%.tcl,$(patsubst $(SUMS)/%.sha256,%,$^)))
 $(BUILD)/setup.odb $(BUILD)/floorplan.odb $(BUILD)/scan.odb $(BUILD)/grid.odb $(BUILD)/global.odb \
@@ -83,10 +83,13 @@ route: $(BUILD)/routed.odb
 eco: $(BUILD)/final.odb
 gds: $(BUILD)/xsfe.gds
 
-# picture of the placed layout
-picture: $(BUILD)/placed.png
+# pictures of the placed and the final layout
+picture: $(BUILD)/placed.png $(BUILD)/final.png
 $(BUILD)/placed.png: $(call sum,flow/picture.tcl flow/settings.tcl $(BUILD)/placed.def)
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+$(BUILD)/final.png: $(call sum,flow/picture.tcl flow/settings.tcl $(BUILD)/final.def)
+$(BUILD)/placed.png $(BUILD)/final.png:
+	PICTURE_STAGE=$(basename $(@F)) QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit \
+	    flow/picture.tcl 2>&1 | tee $(LOGS)/picture_$(basename $(@F)).log
 
 # netlists of the placed and routed design, and their scan chains traced from port to port
 $(BUILD)/placed.v: $(call sum,flow/write_netlist.tcl $(COMMON) $(BUILD)/placed.odb)

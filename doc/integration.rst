@@ -10,9 +10,9 @@ Signal pins are on Metal3 (west and east edges) and Metal4 (south edge).
 Outline and layers
 ------------------
 
-The core is 1826.88 by 2740.50 um (run r02), inside a die with margins of
-10.08 um in x and 11.34 um in y. The outline stays fixed from RTL freeze on,
-and until then it follows the synthesized area. Signals route on Metal1 to
+The core is 1829.28 by 2744.28 um, inside a die with margins of 10.08 um in x
+and 11.34 um in y, so the block is 1849.44 by 2766.96 um. The outline is fixed
+since RTL freeze. Signals route on Metal1 to
 Metal5. The block's grid uses Metal5 and TopMetal1, and TopMetal2 is free for
 the chip.
 

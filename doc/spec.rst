@@ -450,12 +450,25 @@ run at 9 lanes gave the lowest lane 0.603 groups a cycle, against the goal of
 estimate assumed (about 7,400 cells each), which is why 8 lanes stand about 10%
 below it. No logic was added to reach the estimate.
 
+RTL freeze
+----------
+
+The RTL is frozen at the lane change that run r11 took into layout, which
+shortened the lanes' count, data and fetch paths. Its synthesis gives 96,401
+cells (15,110 registers). With the scan flops swapped in, cells take 1.764 mm2
+and the macros 1.348 mm2, so 62% utilization at 1.5:1 gives a core of
+1829.28 um by 2744.28 um, inside a die with margins of 10.08 um in x and
+11.34 um in y. This outline stays fixed. An RTL change from here on needs a
+reason from a report, a review or a failing test, named in its commit, and
+the floorplan check then holds the changed netlist's utilization in the fixed
+outline to 62%.
+
 Floorplan
 ---------
 
 The data flow runs west to east. The outline is a rectangle 1.5 times as tall
-as wide, sized from the first full synthesis so that cells and macros fill 62%
-of the core. It is fixed at RTL freeze. The fourteen macros (702.83 by
+as wide, sized from the synthesis so that cells and macros fill 62% of the
+core, and fixed at RTL freeze (1829.28 by 2744.28 um). The fourteen macros (702.83 by
 136.97 um, 0.096 mm2 each, 1.35 mm2 in all) stand in one column in the middle
 of the die, in seven facing pairs. The lower macro of each pair is mirrored
 (MX) so that both pin edges face an 80 um channel, which holds the read-data
@@ -470,14 +483,16 @@ level with it. A south strip holds the ring node, the register file and the
 ring, reset and scan pins. Placement blockages keep logic out of the 20 um
 gaps between pair backs.
 
-The first full placement (run r02) sized the core as follows. The
+Before the freeze, the first full placement (run r02) sized the core as
+follows. The
 scan-inserted cells take 1.756 mm2 and the macros 1.348 mm2, so 62%
 utilization needs a core of 5.006 mm2, which at 1.5:1 is 1826.88 um wide and
 2740.50 um tall. The macro column is 2598 um tall, which leaves about 71 um
 above and below it. The west strip is 400 um wide, the column 702.83 um, and
 the east strip takes the remaining 724 um. These sizes are smaller than the
 estimate of 2.1 by 3.2 mm made before synthesis, because the cells came out at 1.76 mm2
-rather than 2.8 to 3.3 mm2, and they are fixed at RTL freeze.
+rather than 2.8 to 3.3 mm2. The frozen outline is 2.40 um wider and 3.78 um
+taller, and the strips change alike.
 
 Signals route on Metal1 to Metal5. Over the macros only Metal5 is free, so the
 crossbar buses leave each channel eastward on Metal3 and Metal5 and turn north

@@ -39,33 +39,10 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# nets of the macro branch's tree with the arrival at each driver, and the branch's register clock pins
-proc pin_of {iterm} {
-    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-proc arrival_at {iterm} {
-    get_property [pin_of $iterm] arrival_max_rise
-}
-proc branch_of {root} {
-    set nets [list $root]
-    set registers {}
-    for {set index 0} {$index < [llength $nets]} {incr index} {
-        foreach iterm [[lindex $nets $index] getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set inst [$iterm getInst]
-            if {[string match $::tree_buffer_pattern [[$inst getMaster] getName]]} {
-                lappend nets [[$inst getFirstOutput] getNet]
-            } else {
-                lappend registers $iterm
-            }
-        }
-    }
-    list $nets $registers
-}
-set tree_buffer_pattern sg13g2_buf_*
+# nets of the macro branch's tree, and the branch's register clock pins
+source flow/macro_branch.tcl
 lassign [branch_of $macro_root] branch_nets branch_registers
-set register_arrivals [lmap iterm $branch_registers {arrival_at $iterm}]
-set target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals] - $macro_lead}]
+set target [expr {[mean_arrival $branch_registers] - $macro_lead}]
 puts [format "macro branch: %d nets, %d registers, target arrival %.3f ns" \
     [llength $branch_nets] [llength $branch_registers] $target]
 
@@ -101,80 +78,14 @@ global_connect
 detailed_placement
 
 # each round moves a leaf's input to the tree net whose arrival, with the wire to it and the leaf's own
-# measured delay, comes nearest the target; the gate's own net is left out, since a long wire there delays the
-# whole branch, and no net feeds two leaves
-set units [$block getDbUnitsPerMicron]
-proc mean_arrival {pins} {
-    expr {[tcl::mathop::+ {*}[lmap iterm $pins {arrival_at $iterm}]] / [llength $pins]}
-}
+# measured delay, comes nearest the target
 for {set round 0} {$round < $macro_tap_rounds} {incr round} {
     estimate_parasitics -placement
-    set taps {}
-    foreach net [lrange $branch_nets 1 end] {
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL"} {
-            lappend taps [list $net [arrival_at $driver] {*}[lrange [$driver getAvgXY] 1 2]]
-        }
-    }
-    set moved 0
-    set used [dict create]
-    foreach entry $leaves {
-        set input [[lindex $entry 0] findITerm A]
-        if {[$input getNet] ne "NULL"} {
-            dict set used [[$input getNet] getName] 1
-        }
-    }
-    foreach entry $leaves {
-        lassign $entry leaf pins
-        set input [$leaf findITerm A]
-        if {[$input getNet] eq "NULL"} {
-            set leaf_delay $macro_leaf_delay
-        } else {
-            set leaf_delay [expr {[mean_arrival $pins] - [arrival_at $input]}]
-            if {abs([mean_arrival $pins] - $target) <= $macro_tap_tolerance} continue
-        }
-        lassign [$input getAvgXY] found x y
-        set best ""
-        foreach tap $taps {
-            lassign $tap net arrival tap_x tap_y
-            set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($units)}]
-            if {$distance > $macro_tap_reach} continue
-            if {[dict exists $used [$net getName]] && $net ne [$input getNet]} continue
-            set error [expr {abs($arrival + $distance * $macro_tap_wire_delay + $leaf_delay - $target)}]
-            if {$best eq "" || $error < $best_error} {
-                set best $net
-                set best_error $error
-            }
-        }
-        if {$best eq ""} {
-            error "no net of the macro branch within $macro_tap_reach um of [$leaf getName]"
-        }
-        if {$best ne [$input getNet]} {
-            if {[$input getNet] ne "NULL"} {
-                dict unset used [[$input getNet] getName]
-                $input disconnect
-            }
-            $input connect $best
-            dict set used [$best getName] 1
-            incr moved
-        }
-    }
+    set moved [retap_leaves $leaves [branch_taps $branch_nets] $target]
     puts "macro branch round $round: $moved leaves moved"
 }
 estimate_parasitics -placement
-set macro_arrivals {}
-foreach entry $leaves {
-    lassign $entry leaf pins
-    foreach iterm $pins {
-        lappend macro_arrivals [arrival_at $iterm]
-    }
-}
-set register_arrivals [lmap iterm $branch_registers {arrival_at $iterm}]
-set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-set macro_mean [expr {[tcl::mathop::+ {*}$macro_arrivals] / [llength $macro_arrivals]}]
-set macro_summary [format "macro branch: registers %.3f ns, macros %.3f ns (%.3f to %.3f), lead %.3f ns" \
-    $register_mean $macro_mean [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] \
-    [expr {$register_mean - $macro_mean}]]
+set macro_summary [macro_summary $leaves $branch_registers]
 puts $macro_summary
 set tree_cells [expr {[llength [$block getInsts]] - $cells_before}]
 

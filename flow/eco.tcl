@@ -8,23 +8,83 @@ set_propagated_clock [all_clocks]
 # timing on the extracted wires of the routed layout
 read_spef $build_dir/routed.spef
 set block [ord::get_db_block]
-set cells_before [llength [$block getInsts]]
 
 # repair on the routed design, then route what changed; the margins keep what extraction after the new routes
 # takes back
 set eco_setup_margin 0.02
 set eco_hold_margin 0.03
 remove_fillers
+set cells_before [llength [$block getInsts]]
 global_route -start_incremental
+
+# the macro leaves' taps: a tap driven by a weaker cell than the leaf itself slows the macros' clock with its slew,
+# and gets the leaf's cell
+source flow/macro_branch.tcl
+set leaves [macro_leaves]
+lassign [branch_of [branch_root [[[lindex $leaves 0 0] findITerm A] getNet]]] branch_nets branch_registers
+puts "extracted [macro_summary $leaves $branch_registers]"
+proc drive_of {master_name} {
+    lindex [split $master_name _] end
+}
+foreach entry $leaves {
+    set leaf_master [[[lindex $entry 0] getMaster] getName]
+    set tap [[[[lindex $entry 0] findITerm A] getNet] getFirstOutput]
+    set tap_master [[[$tap getInst] getMaster] getName]
+    if {[is_tree_buffer [$tap getInst]] && [drive_of $tap_master] < [drive_of $leaf_master]} {
+        puts "macro branch: [[$tap getInst] getName] $tap_master to $leaf_master"
+        replace_cell [[$tap getInst] getName] $leaf_master
+    }
+}
+
+# spare flops that the tree left on leaves of their own move to the nearest leaf that clocks the design's
+# registers, so that a metal-only change finds them on a clock that it already uses
+set shared_leaves {}
+set stray_spares {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} continue
+    set design_registers 0
+    set spares {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        if {[string match spare_* [[$iterm getInst] getName]]} {
+            lappend spares $iterm
+        } else {
+            incr design_registers
+        }
+    }
+    if {$design_registers > 0} {
+        lappend shared_leaves [list $net {*}[lrange [$driver getAvgXY] 1 2]]
+    } else {
+        lappend stray_spares {*}$spares
+    }
+}
+foreach clock_pin $stray_spares {
+    lassign [$clock_pin getAvgXY] found x y
+    set nearest ""
+    foreach entry $shared_leaves {
+        lassign $entry net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $net
+            set nearest_distance $distance
+        }
+    }
+    puts "spare [[$clock_pin getInst] getName] moves to [$nearest getName]"
+    $clock_pin disconnect
+    $clock_pin connect $nearest
+}
+
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
     -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer -verbose 1
+set changed [expr {[llength [$block getInsts]] - $cells_before}]
 filler_placement $fill_cells
 global_connect
-set changed [expr {[llength [$block getInsts]] - $cells_before}]
 set antennas [check_antennas -report_file $build_dir/reports/eco_antenna.txt]
 
 write_db $build_dir/final.odb
@@ -35,4 +95,6 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 source flow/timing_summary.tcl
-timing_summary $build_dir/reports/final_timing.txt [list "antenna violations $antennas" "cells added or removed $changed"]
+set macro_summary [macro_summary $leaves $branch_registers]
+timing_summary $build_dir/reports/final_timing.txt \
+    [list "antenna violations $antennas" "cells added by repair $changed" "extracted $macro_summary"]

@@ -34,6 +34,10 @@ set row_height [expr {[$row_site getHeight] / double($dbu)}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
 set core_height [expr {round($aspect_ratio * $core_width / $row_height) * $row_height}]
+puts [format "floorplan: the netlist asks for a core of %.2f x %.2f um" $core_width $core_height]
+
+# the outline stays as frozen with the RTL; the floorplan check holds the netlist's utilization in it to 62%
+lassign $frozen_core core_width core_height
 set core_lx $core_margin_x
 set core_ly $core_margin_y
 set core_ux [expr {$core_lx + $core_width}]

@@ -36,6 +36,8 @@ set track_pitch_y 0.42
 # floorplan
 set utilization 0.62
 set aspect_ratio 1.5
+# core outline in um, computed from the netlist frozen with the RTL at 62% and 1.5:1
+set frozen_core {1829.28 2744.28}
 # core margins keep the core on the site grid in x and on the row grid in y
 set core_margin_x 10.08
 set core_margin_y 11.34
@@ -93,6 +95,7 @@ set report_path_count 20
 
 # clock tree
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_buffer_pattern sg13g2_buf_*
 set tree_root_buffer sg13g2_buf_16
 # the kit's fanout limit of 8 binds clock nets too, so no leaf buffer drives more than 8 sinks
 set tree_leaf_size 8
