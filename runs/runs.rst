@@ -9,15 +9,40 @@ placement. Area is the standard-cell area plus the fourteen macros.
 =====  ======================  ==============  ========  ========  =========  ========  =====  ===========  =======
 run    stage reached           LANES           WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC    area (um2)   cells
 =====  ======================  ==============  ========  ========  =========  ========  =====  ===========  =======
-r01    synthesis               8, 9, 10        n/a       n/a       n/a        n/a       n/a    2,794,507    94,968
-                                                                                              (at 8)       (at 8)
+r01    synthesis               8 (also 9, 10)  n/a       n/a       n/a        n/a       n/a    2,794,507    94,968
 r02    detailed placement      8               -0.06     -0.06     -0.68      n/a       n/a    3,297,206    116,996
 r03    detailed placement      8               +0.26     0.00      -0.68      n/a       n/a    3,307,751    114,569
 r04    clock tree and repair   8               -0.172    -3.382    +0.100     n/a       n/a    n/a          n/a
 f01    function checks (RTL)   8               n/a       n/a       n/a        n/a       n/a    n/a          n/a
+f02    function checks (RTL)   8               n/a       n/a       n/a        n/a       n/a    n/a          n/a
+r05    clock tree, macro       8               +0.007    0.000     +0.100     n/a       n/a    n/a          n/a
+       branch
+r06    global routing          8               n/a       n/a       n/a        60,801    n/a    n/a          n/a
+                                                                              then
+                                                                              9,361
+r07    detailed route, ECO     8               -0.361    -21.945   +0.037     9,361     0      n/a          n/a
+r08    whole sign-off of r07   8               -0.898    n/a       met        n/a       0      n/a          n/a
+r09    aimed layout, whole     8               +0.321    0.000     +0.092     7,127     0      3,591,133    95,683
+       sign-off
+r10    layout, spare names     8               n/a       n/a       n/a        n/a       0      n/a          n/a
+r11    lane change, whole      8               -0.039    -0.061    +0.054     9,755     0      3,597,769    96,401
+       sign-off
+r12    ECO, macro retap        8               n/a       n/a       n/a        9,755     0      n/a          96,401
+       (dropped)
+r13    ECO, macro taps         8               -0.019    -0.019    n/a        9,755     0      n/a          96,401
+r14    ECO, spare clocks,      8               -0.019    -0.019    +0.054     9,755     0      3,598,855    96,401
+       whole sign-off
 =====  ======================  ==============  ========  ========  =========  ========  =====  ===========  =======
 
-Overflow and DRC count belong to routing, which no run has reached yet. The
-hold figures of r02 and r03 are before the clock tree and hold repair, and
-r04's hold is the worse of its two corners; it is the SRAM
-inputs, as expected before layout.
+From r07 on, slack comes from extracted wires: r07's from the layout tool's
+own reading, r08, r09 and r11's from the sign-off, which takes the slow
+corner's wire capacitance 1.12 times the rules' nominal value. Hold is the
+worst of every mode and corner. Overflow is in tracks over the global
+router's adjusted capacity, and DRC is the router's count of violations left.
+Area is the sign-off's standard-cell area plus the fourteen macros
+(1,347,733 um2), and cells are the synthesized count. The hold figures of r02
+and r03 are before the clock tree and hold repair, at the SRAM inputs.
+
+``runs/signoff.csv`` holds the sign-off's main figures of run r14, written by
+the sign-off itself (``signoff run --record``); its record check compares
+later whole runs with them.

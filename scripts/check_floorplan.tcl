@@ -394,7 +394,7 @@ foreach inst $spares {
     set net [$clock getNet]
     set users 0
     foreach iterm [$net getITerms] {
-        if {[$iterm getMTerm] ne [$clock getMTerm] || [$iterm getInst] eq $inst} continue
+        if {[[$iterm getMTerm] getName] ne [[$clock getMTerm] getName] || [$iterm getInst] eq $inst} continue
         if {![string match spare_* [[$iterm getInst] getName]]} {
             incr users
         }
