@@ -49,7 +49,27 @@ no router violations and no antenna faults. The whole sign-off ran on it, on
     IR drop 0.14% (1.70 mV)
     clock slew 61 ps, port skew 0.243 ns, latency 2.61 ns (slow)
 
-The open items are those of r13 and stand in the pending list. The sign-off
+The worst ``clk_core`` path of each of the sign-off's timing reports (the
+figures above are the worst over all path groups)::
+
+    func  slow  setup -0.019  lane_ready[5] -> gen_lane[5].u_lane.lane_job_ready
+    func  typ   setup +1.426  lane_ready[5] -> gen_lane[5].u_lane.lane_job_ready
+    func  fast  setup +2.115  scan_in[6] -> gen_lane[7].u_lane.u_sign.slot[9]
+    func  slow  hold  +0.266  gen_lane[3].u_lane.u_count.slot[53]
+                              -> gen_lane[4].u_lane.top_claimed[1]
+    func  typ   hold  +0.151  gen_lane[6].u_lane.job_band_groups[30]
+                              -> gen_lane[6].u_lane.job_band_groups[13]
+    func  fast  hold  +0.054  gen_lane[7].u_lane.end_of_subpacket -> spare_54_486
+    shift slow  setup +17.545 scan_in[6] -> gen_lane[7].u_lane.u_sign.slot[9]
+    shift typ   setup +18.413 (same path)
+    shift fast  setup +18.890 (same path)
+    shift hold  as in func at each corner
+
+The open items are those of r13 and stand in the pending list. Global
+routing still ends over its adjusted capacity (9,755 tracks on 4,611 gcell
+edges, 158 of them short of free tracks, 3.0% of the die over 100%), mostly
+at the mouths of the macro channels; detailed routing closes it with no
+violations, and the item stands in the pending list too. The sign-off
 fed ``VSS`` at 648 points: with the frozen outline one more ``VSS`` strap
 reaches the core's east edge, and the points are now generated again (675 for
 ``VSS``), which the next run uses.

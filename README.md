@@ -30,6 +30,7 @@ this tree are those of r14 (commit `8655612`).
 | outline, frozen | 1.5 times as tall as wide | core 1829.28 x 2744.28 um | r11 |
 | setup, both modes, slow, typical and fast corners, sign-off | no negative slack | func slow -0.019 ns on 1 of 31,282 endpoints (pending); func typical +1.426, fast +2.115; shift slow +0.968, typical +2.961, fast +4.060 ns | r14 |
 | hold, both modes, every corner, sign-off | no negative slack | +0.054 ns at the fast corner, met in every mode and corner | r14 |
+| global route overflow | none | 9,755 tracks over the adjusted capacity on 4,611 gcell edges (pending) | r14 |
 | router violations, antenna faults | none | 0 and 0 | r14 |
 | DRC (main rules of the kit's deck), LVS | clean | DRC 0 markers (the extra rules not run), LVS clean | r14 |
 | static IR drop, feeds at the chip's TopMetal2 crossings | at most 3% a rail | 0.14% (1.70 mV) | r14 |
@@ -67,6 +68,8 @@ Open, each with its figure in `signoff/pending`:
 - one macro output, the line store's memory 1 `B_DOUT[19]`, drives 66.04 fF
   against the kit's 64 fF at the slow corner;
 - the mutants check, a 'tool:' row (below);
+- global routing ends 9,755 tracks over its adjusted capacity, mostly at the
+  macro channels' mouths, though detailed routing closes with no violations;
 - the codestream syntax, unchecked against the standard (below).
 
 The whole sign-off's verdict on r14 is SIGNOFF OPEN: 27 checks passed, and
