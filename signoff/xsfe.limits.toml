@@ -69,7 +69,7 @@ output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_4"
 load_ff = 30
 
-# lowest lane's code groups per busy cycle in the sustained run
+# lowest lane's code groups a cycle over the sustained run
 [[goal]]
 figure = "bench_lane_groups_per_cycle"
 min = 0.75
@@ -78,3 +78,8 @@ min = 0.75
 [[goal]]
 figure = "bench_max_fetch_latency_cycles"
 max = 9
+
+# outline frozen with the RTL: die 1849.44 x 2766.96 um (core 1829.28 x 2744.28 um at 62% and 1.5:1)
+[[goal]]
+figure = "die_area_um2"
+max = 5117330
