@@ -7,6 +7,7 @@ import xsfe_model as model
 from xsfe_encode import Fault, PictureConfig
 
 CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+B0_FOLDER = "b0"
 
 STREAM_END = 0xF
 STREAM_GAP = 0x8
@@ -17,9 +18,10 @@ NO_OVERRUN = 0x1FF
 
 
 class Case:
-    def __init__(self, name, summary):
+    def __init__(self, name, summary, stepping=model.A0):
         self.name = name
         self.summary = summary
+        self.stepping = stepping
         self.items = []
         self.markers = set()
         self.pictures = []
@@ -187,6 +189,20 @@ def overrun():
     return case.add(picture)
 
 
+def overrun_b0():
+    faults = [Fault("overrun", precinct=1, packet=1), Fault("overrun", precinct=5, packet=0)]
+    picture = encode.encode(PictureConfig(width=512, height=12, nlx=5, slice_height=2, raw="never",
+                                          vertical=0.0, significance=0.0, faults=faults, seed=71))
+    after = encode.encode(PictureConfig(width=256, height=4, nlx=5, slice_height=2, seed=72))
+    end_of_codestream = (len(picture.data) - 2) // 8
+    flushes = [(slice_beat(picture, 1), model.Gap(600, model.FLUSH)),
+               (end_of_codestream, model.Gap(600, model.FLUSH))]
+    case = Case("overrun", "The A0 overrun codestream with a flush before the beat that holds the slice header "
+                "after precinct 1 and another before the beat that holds EOC, so that each hold ends "
+                "in a flush. A clean codestream 256 samples wide follows.", stepping=model.B0)
+    return case.add(picture, gaps=flushes).add(after)
+
+
 def reset_core():
     first = encode.encode(PictureConfig(width=1024, height=16, nlx=5, slice_height=2, bits_per_sample=1.0,
                                         faults=[Fault("length", precinct=1, packet=3)], seed=81))
@@ -217,6 +233,8 @@ def registers():
 
 RUNS = [workload, idle, fetch, backpressure, errors, truncated, header, mixed, overrun, reset_core,
         reset_ring, registers]
+
+RUNS_B0 = [overrun_b0]
 
 EXPECTED = {
     "workload": (0, 0),
@@ -254,11 +272,12 @@ def _subpacket_lengths(picture, precinct, packet):
 
 def stream_lines(case, result):
     lines = []
-    gaps = iter(result.gaps)
+    gaps = iter(zip(result.gaps, result.gap_holds))
     for item in case.items:
         if isinstance(item, model.Gap):
-            status, drops = next(gaps)
-            value = (STREAM_GAP << 72) | item.cycles | (item.action << 16) | (status << 24) | (drops << 32)
+            (status, drops), holds = next(gaps)
+            value = (STREAM_GAP << 72) | item.cycles | (item.action << 16) | (status << 24) | (drops << 32) \
+                | (holds << 40)
         else:
             value = (int(item.last) << 72) | ((item.keep & 0xFF) << 64) | int.from_bytes(item.data, "little")
         lines.append(f"{value:019x}")
@@ -275,12 +294,12 @@ def expect_lines(result):
                 | ((precinct.slice_sequence & 0xFF) << 83) | ((precinct.slice_index & 0xFFFF) << 67) \
                 | ((precinct.picture_count & 0xFFFF) << 51) | (int(precinct.first_slice) << 50) \
                 | (int(precinct.droppable) << 49) | (len(job.groups) << 40) | (overrun_index << 31) \
-                | ((precinct.segment & 0xF) << 27)
+                | ((precinct.segment & 0xF) << 27) | (int(job.hold is not None) << 26)
             lines.append(f"{record:025x}")
             for tag, data in job.groups:
                 lines.append(f"{(RECORD_GROUP << 96) | (tag << 64) | data:025x}")
     end = (RECORD_END << 96) | result.status | (result.drops << 8) | (result.tail_status << 16) \
-        | (result.tail_drops << 24)
+        | (result.tail_drops << 24) | (result.holds << 32)
     lines.append(f"{end:025x}")
     return lines
 
@@ -296,8 +315,16 @@ def check(case, result):
             if fault.kind != "overrun":
                 continue
             job = decoded[origins[fault.precinct]].jobs[fault.packet]
-            if job.overrun is None or not 0 < job.overrun < len(job.groups):
+            if case.stepping == model.B0:
+                # the bench lets the last two groups before a hold stay in the lane
+                if job.hold is None or job.hold <= 2 or job.overrun is not None:
+                    problems.append(f"hold of precinct {fault.precinct} at {job.hold}")
+            elif job.overrun is None or not 0 < job.overrun < len(job.groups):
                 problems.append(f"overrun of precinct {fault.precinct} starts at {job.overrun}")
+    # the bench expects every other job before a hold's flush to finish
+    for gap, ((status, drops), holds) in enumerate(zip(result.gaps, result.gap_holds)):
+        if holds and (status or drops):
+            problems.append(f"gap {gap} follows a hold and an error in one stretch")
     expected = EXPECTED[case.name]
     if (result.status, result.drops) != expected:
         problems.append(f"STATUS 0x{result.status:02x} DROPS {result.drops}, designed {expected}")
@@ -306,7 +333,7 @@ def check(case, result):
 
 
 def build(case):
-    result = model.decode(case.items)
+    result = model.decode(case.items, case.stepping)
     check(case, result)
     return stream_lines(case, result), expect_lines(result), result
 
@@ -363,6 +390,7 @@ bits     content
 31:24    ``STATUS`` bits 4:0 that the stream sets between the previous gap
          (or the start) and this one
 39:32    precincts dropped by errors in the same stretch
+47:40    lanes that hold when the stream reaches the gap (B0 stepping)
 =======  ===============================================================
 
 The stream before a gap is fully parsed only once the lanes have room for it, so
@@ -394,7 +422,8 @@ bits     content
 48:40    code groups that follow
 39:31    index of the first group with the overrun tag, ``1FF`` for none
 30:27    stream stretch: the number of gap lines before the precinct
-26:0     0
+26       held: the lane holds after the groups listed (B0 stepping)
+25:0     0
 =======  ===============================================================
 
 Code group (bits 99:96 = ``0``): bits 79:64 hold the tag and bits 63:0 the data,
@@ -410,6 +439,7 @@ bits     content
 15:8     ``DROPS`` at the end, since the last core reset
 23:16    ``STATUS`` bits 4:0 set after the last gap
 31:24    precincts dropped by errors after the last gap
+39:32    jobs on which a lane holds (B0 stepping)
 =======  ===============================================================
 
 A precinct dropped by an error is droppable, and so is a packet of it that was
@@ -425,8 +455,31 @@ Precincts are counted from 0 within their picture, and slices likewise.
 """
 
 
-def write_readme(directory, cases, rows):
-    lines = [README_HEAD]
+README_B0 = """\
+B0 stepping
+-----------
+
+In the B0 stepping a lane holds at the code group that would read past the end
+of a subpacket, and stays held until a flush or a core reset. The model then
+lists the held job's groups up to the hold, marks the job held and lets no
+group carry the overrun tag. The bench accepts that the last two of those
+groups stay in the lane, because groups past the count step wait in the data
+and sign steps while it holds. A hold must end in a flush or a core reset
+within the stretch in which it begins, with no error in that stretch, and no
+precinct may start three or more precincts after the held one before that
+flush, because dispatch would never start it. The script refuses a B0 case that
+breaks these rules.
+
+Every A0 run but ``overrun`` decodes alike under B0, which
+``tests/test_model.py`` checks, so the B0 bench reads the A0 files in those
+runs. The A0 ``overrun`` stream has no flush after its corrupt packets, so the
+B0 ``overrun`` run reads a stream of its own from folder ``b0``, which the same
+script writes and which is committed like the others.
+"""
+
+
+def case_table(cases, rows):
+    lines = []
     header = ("case", "beats", "codestreams", "precincts", "groups", "stream lines", "expect lines",
               "gap cycles", "STATUS", "DROPS")
     table = [header] + [tuple(str(value) for value in row) for row in rows]
@@ -442,24 +495,34 @@ def write_readme(directory, cases, rows):
     for case in cases:
         lines.append(textwrap.fill(f"``{case.name}``: {case.summary}", width=79))
         lines.append("")
+    return lines
+
+
+def write_readme(directory, a0_cases, a0_rows, b0_cases, b0_rows):
+    lines = [README_HEAD]
+    lines += case_table(a0_cases, a0_rows)
+    lines.append(README_B0)
+    lines += case_table(b0_cases, b0_rows)
     with open(os.path.join(directory, "README.rst"), "w") as handle:
         handle.write("\n".join(lines))
 
 
-def generate(directory):
+def write_case(directory, case):
+    stream, expect, result = build(case)
     os.makedirs(directory, exist_ok=True)
-    cases = []
-    rows = []
-    for run in RUNS:
-        case = run()
-        stream, expect, result = build(case)
-        for suffix, lines in (("stream", stream), ("expect", expect)):
-            with open(os.path.join(directory, f"{case.name}.{suffix}.hex"), "w") as handle:
-                handle.write("\n".join(lines) + "\n")
-        cases.append(case)
-        rows.append(summary_row(case, stream, expect, result))
-    write_readme(directory, cases, rows)
-    return rows
+    for suffix, lines in (("stream", stream), ("expect", expect)):
+        with open(os.path.join(directory, f"{case.name}.{suffix}.hex"), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    return summary_row(case, stream, expect, result)
+
+
+def generate(directory):
+    a0_cases = [run() for run in RUNS]
+    a0_rows = [write_case(directory, case) for case in a0_cases]
+    b0_cases = [run() for run in RUNS_B0]
+    b0_rows = [write_case(os.path.join(directory, B0_FOLDER), case) for case in b0_cases]
+    write_readme(directory, a0_cases, a0_rows, b0_cases, b0_rows)
+    return a0_rows + [(f"{B0_FOLDER}/{row[0]}",) + row[1:] for row in b0_rows]
 
 
 def main():

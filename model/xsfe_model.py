@@ -20,6 +20,9 @@ CDT = 0x13
 WGT = 0x14
 SLH = 0x20
 
+A0 = "a0"
+B0 = "b0"
+
 PACKET_WORDS_MAX = 384
 PRECINCT_BYTES_MAX = 6144
 TABLE_ENTRIES = 8
@@ -27,6 +30,10 @@ TABLE_ENTRIES = 8
 # a flush or reset can only cut precincts that still hold a table entry, plus the
 # few whose bytes wait in the input ahead of the parser
 CUT_WINDOW = TABLE_ENTRIES + 4
+
+# dispatch starts precinct N only once precinct N-3 is done, so a held job stops every
+# precinct from the third after its own
+DISPATCH_DEPTH = 3
 
 
 def ceil_div(numerator, denominator):
@@ -165,6 +172,7 @@ class Job:
     bands: list = field(default_factory=list)
     groups: list = field(default_factory=list)
     overrun: int | None = None
+    hold: int | None = None
     coefficients: dict = field(default_factory=dict)
     counts: dict = field(default_factory=dict)
 
@@ -205,6 +213,8 @@ class Result:
     tail_drops: int = 0
     resumes: list = field(default_factory=list)
     notes: list = field(default_factory=list)
+    gap_holds: list = field(default_factory=list)
+    holds: int = 0
 
 
 class Stream:
@@ -246,7 +256,7 @@ def vertical_count(u, predictor, truncation_position):
     return min(predictor + difference, 15)
 
 
-def decode_packet(body, lengths, raw, bands, tops, number, packet):
+def decode_packet(body, lengths, raw, bands, tops, number, packet, stepping=A0):
     # subpackets start on words, so the image is what a lane sees in its group
     image = bytearray()
     starts = []
@@ -274,6 +284,10 @@ def decode_packet(body, lengths, raw, bands, tops, number, packet):
         coefficients = []
         flag = 0
         for group in range(code.groups):
+            if job.hold is not None:
+                counts.append(None)
+                index += 1
+                continue
             t = code.truncation
             if raw:
                 e = max(count.read(4), t)
@@ -306,6 +320,12 @@ def decode_packet(body, lengths, raw, bands, tops, number, packet):
             signs = [sign.read(1) if magnitude else 0 for magnitude in magnitudes]
 
             if job.overrun is None and any(stream.past for stream in streams):
+                # B0 holds the lane at the group that would read past a subpacket's end
+                if stepping == B0:
+                    job.hold = index
+                    counts.append(None)
+                    index += 1
+                    continue
                 job.overrun = index
             overrun = job.overrun is not None
             tag = make_tag(int(overrun), int(index == total - 1), int(group == code.groups - 1),
@@ -337,7 +357,12 @@ SKIP = "skip"
 
 
 class Decoder:
-    def __init__(self, items):
+    def __init__(self, items, stepping=A0):
+        if stepping not in (A0, B0):
+            raise ValueError(f"unknown stepping {stepping}")
+        self.stepping = stepping
+        self.held = []
+        self.held_precincts = []
         self.buffer = bytearray()
         self.origin = []
         self.events = []
@@ -447,6 +472,13 @@ class Decoder:
         for precinct in recent[-CUT_WINDOW:]:
             self.drop(precinct, reason)
 
+    # a held lane waits for a flush or a core reset, which must also drop its precinct
+    def release_holds(self):
+        for _, precinct in self.held:
+            if precinct.segment != self.segment:
+                self.result.notes.append(f"precinct {precinct.number} holds a lane across a gap")
+        self.held = []
+
     # events
 
     def handle_event(self, kind, payload, partial):
@@ -466,8 +498,11 @@ class Decoder:
 
     def gap(self, item):
         self.result.gaps.append((self.since_status, self.since_drops))
+        self.result.gap_holds.append(len(self.held))
         self.since_status = 0
         self.since_drops = 0
+        if item.action in (FLUSH, CORE_RESET):
+            self.release_holds()
         if item.action == FLUSH:
             self.cut_recent("flush")
             self.current = None
@@ -510,6 +545,11 @@ class Decoder:
         if self.current is not None and self.state == PRECINCT:
             self.drop(self.current, "unfinished")
             self.result.notes.append("stream ends inside a precinct")
+        if self.held:
+            self.result.notes.append(f"{len(self.held)} lanes still held at the end of the stream")
+        for precinct in self.held_precincts:
+            if precinct.dropped not in ("flush", "reset"):
+                self.result.notes.append(f"precinct {precinct.number} holds a lane and ends as {precinct.dropped}")
         self.result.tail_status = self.since_status
         self.result.tail_drops = self.since_drops
         return self.result
@@ -709,6 +749,9 @@ class Decoder:
         self.result.precincts.append(precinct)
         self.current = precinct
         self.state = PRECINCT
+        for position, held in self.held:
+            if len(self.result.precincts) - 1 - position >= DISPATCH_DEPTH:
+                self.result.notes.append(f"precinct {precinct.number} waits for the held precinct {held.number}")
 
         fields = self.take(precinct_header_bytes(header.nlx))
         length = int.from_bytes(fields[0:3], "big")
@@ -761,8 +804,14 @@ class Decoder:
             used += header_length + sum(lengths)
             codes = [BandCode(band, groups[band], truncations[band], vertical[band], significance[band])
                      for band in bands]
-            job = decode_packet(body, lengths, raw, codes, self.previous or {}, precinct.number, packet)
+            job = decode_packet(body, lengths, raw, codes, self.previous or {}, precinct.number, packet,
+                                self.stepping)
             precinct.jobs[packet] = job
+            if job.hold is not None:
+                self.result.holds += 1
+                self.held.append((len(self.result.precincts) - 1, precinct))
+                if not any(held is precinct for held in self.held_precincts):
+                    self.held_precincts.append(precinct)
             counts.update(job.counts)
         self.take(length - used)
 
@@ -774,9 +823,9 @@ class Decoder:
         self.state = SLICE
 
 
-def decode(items):
-    return Decoder(items).run()
+def decode(items, stepping=A0):
+    return Decoder(items, stepping).run()
 
 
-def decode_bytes(data):
-    return decode(beats_from_bytes(data))
+def decode_bytes(data, stepping=A0):
+    return decode(beats_from_bytes(data), stepping)

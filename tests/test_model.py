@@ -365,26 +365,86 @@ def test_pause_splits_status():
 
 # bench files
 
-def test_case_files_are_current(tmp_path):
-    make_cases.generate(str(tmp_path))
-    names = sorted(os.listdir(tmp_path))
+def files_in(directory):
+    return sorted(name for name in os.listdir(directory) if os.path.isfile(os.path.join(directory, name)))
+
+
+@pytest.fixture(scope="module")
+def generated(tmp_path_factory):
+    directory = tmp_path_factory.mktemp("cases")
+    make_cases.generate(str(directory))
+    return directory
+
+
+@pytest.mark.parametrize("folder", ["", make_cases.B0_FOLDER], ids=["a0", "b0"])
+def test_case_files_are_current(generated, folder):
+    written = os.path.join(generated, folder)
+    committed = os.path.join(make_cases.CASES_DIRECTORY, folder)
     # the planted faults stand in a folder of their own, which the script does not write
-    committed = [name for name in os.listdir(make_cases.CASES_DIRECTORY)
-                 if os.path.isfile(os.path.join(make_cases.CASES_DIRECTORY, name))]
-    assert names == sorted(committed)
-    _, mismatch, errors = filecmp.cmpfiles(make_cases.CASES_DIRECTORY, tmp_path, names, shallow=False)
+    names = files_in(written)
+    assert names == files_in(committed)
+    _, mismatch, errors = filecmp.cmpfiles(committed, written, names, shallow=False)
     assert mismatch == [] and errors == []
 
 
-def test_case_line_widths():
-    for name in os.listdir(make_cases.CASES_DIRECTORY):
+@pytest.mark.parametrize("folder", ["", make_cases.B0_FOLDER], ids=["a0", "b0"])
+def test_case_line_widths(folder):
+    directory = os.path.join(make_cases.CASES_DIRECTORY, folder)
+    for name in files_in(directory):
         if not name.endswith(".hex"):
             continue
         width = 19 if name.endswith(".stream.hex") else 25
-        with open(os.path.join(make_cases.CASES_DIRECTORY, name)) as handle:
+        with open(os.path.join(directory, name)) as handle:
             lines = handle.read().splitlines()
         assert all(len(line) == width for line in lines), name
         if width == 19:
             assert lines[-1] == "f" + "0" * 18
         else:
             assert lines[-1][0] == "2"
+
+
+# B0 stepping
+
+def overrun_items(flush=True):
+    fault = Fault("overrun", precinct=0, packet=1)
+    faulty = good(28, width=512, height=2, vertical=0.0, significance=0.0, raw="never", faults=[fault])
+    items = model.beats_from_bytes(faulty.data)
+    if flush:
+        items = items[:-1] + [model.Gap(100, model.FLUSH)] + items[-1:]
+    return items + model.beats_from_bytes(good(29).data)
+
+
+def test_b0_holds_where_a0_marks_overrun():
+    a0 = model.decode(overrun_items())
+    b0 = model.decode(overrun_items(), model.B0)
+    overrun = a0.precincts[0].jobs[1]
+    held = b0.precincts[0].jobs[1]
+    assert overrun.overrun is not None and held.overrun is None
+    assert held.hold == overrun.overrun
+    assert held.groups == overrun.groups[:overrun.overrun]
+    assert all(not (tag >> 13) & 1 for precinct in b0.precincts for job in precinct.jobs for tag, _ in job.groups)
+    assert b0.precincts[0].dropped == "flush"
+    assert (b0.holds, b0.gap_holds, b0.notes) == (1, [1], [])
+    assert (a0.holds, a0.gap_holds) == (0, [0])
+    assert [precinct.jobs for precinct in b0.precincts[1:]] == [precinct.jobs for precinct in a0.precincts[1:]]
+
+
+def test_b0_hold_needs_a_flush():
+    result = model.decode(overrun_items(flush=False), model.B0)
+    assert any("held" in note for note in result.notes)
+
+
+def test_b0_refuses_the_a0_overrun_stream():
+    with pytest.raises(AssertionError, match="held"):
+        make_cases.build(make_cases.Case("overrun", "", model.B0).add(make_cases.overrun().pictures[0][1]))
+
+
+@pytest.mark.parametrize("run", [run for run in make_cases.RUNS if run is not make_cases.overrun],
+                         ids=lambda run: run.__name__)
+def test_b0_decodes_other_runs_alike(run):
+    case = run()
+    case.stepping = model.B0
+    stream, expect, _ = make_cases.build(case)
+    for suffix, lines in (("stream", stream), ("expect", expect)):
+        with open(os.path.join(make_cases.CASES_DIRECTORY, f"{case.name}.{suffix}.hex")) as handle:
+            assert handle.read().splitlines() == lines, suffix
