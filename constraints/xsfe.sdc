@@ -31,17 +31,15 @@ if {$timing_mode eq "func"} {
     # functional operation: the reset bypass is off
     set_case_analysis 0 [get_ports scan_mode]
 } elseif {$timing_mode eq "shift"} {
-    # scan shift: every chain shifts and every clock gate is forced open
-    set_case_analysis 1 [get_ports scan_en]
-    # scan shift: the raw reset ports reach the flops past their synchronizers
+    # scan shift: the raw reset ports reach the flops past their synchronizers; scan_en stays free, so its own
+    # paths to the scan enables and the clock gates' test inputs are timed against the scan port budget
     set_case_analysis 1 [get_ports scan_mode]
+    # the ring chain shifts on clk_ring, asynchronous to clk_core, so its scan enables are held here and scan_en is
+    # timed against clk_core alone; the flow bounds scan_en's paths to them within one core period
+    set_case_analysis 1 [get_pins -of_objects [all_registers -clock clk_ring] -filter "lib_pin_name == SCE"]
 } else {
-    # scan_mode changes only between tests, and both modes hold it: the flow times the reset bypass behind it,
-    # not its own changes
-    set_false_path -from [get_ports scan_mode]
-    # scan_en changes between shift and capture of the 40 ns test clock, so the flow gives it six core periods
-    set_multicycle_path -setup 6 -from [get_ports scan_en]
-    set_multicycle_path -hold 5 -from [get_ports scan_en]
+    # the flow holds scan_mode as the functional mode does, and shift times the reset bypass behind it
+    set_case_analysis 0 [get_ports scan_mode]
 }
 
 # on-chip variation
@@ -81,7 +79,7 @@ set_output_delay {*}$ring_outside -max 20.0 $ring_outputs
 set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
 # scan, at half the period of each chain's clock
-set core_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+set core_scan_inputs [get_ports {scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
     scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
     scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
@@ -93,6 +91,13 @@ set_input_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] [get_ports {sc
 set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[16]}]
 set_output_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] [get_ports {scan_out[16]}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[16]}]
+
+# scan_en takes half the core chains' period in both sign-off modes. The flow gives it one core period from the
+# port, which is tighter than the shift budget, so that its tree is built for it without an exception.
+set scan_enable [get_ports scan_en]
+set scan_enable_delay [expr {$timing_mode eq "implementation" ? 0.0 : 0.5 * $core_period}]
+set_input_delay {*}$core_outside -max $scan_enable_delay $scan_enable
+set_input_delay {*}$core_outside -min 0.0 $scan_enable
 
 # resets
 # rst_core_n and rst_ring_n are asynchronous and are released through two-stage synchronizers, so each is bounded
