@@ -11,6 +11,7 @@ SUMS := $(BUILD)/sums
 LOGS := $(BUILD)/logs
 
 include tools/tools.mk
+include eco/b0.mk
 
 TOP = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN))
 SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
@@ -47,7 +48,7 @@ $(BUILD)/grid.odb: $(call sum,flow/grid.tcl $(COMMON) $(BUILD)/scan.odb)
 $(BUILD)/global.odb: $(call sum,flow/global_place.tcl $(COMMON) $(BUILD)/grid.odb)
 $(BUILD)/spares.odb: $(call sum,flow/spares.tcl $(COMMON) $(BUILD)/global.odb)
 $(BUILD)/stitched.odb: $(call sum,flow/scan_stitch.tcl $(COMMON) $(BUILD)/spares.odb)
-$(BUILD)/placed.odb: $(call sum,flow/detail_place.tcl $(COMMON) $(BUILD)/stitched.odb)
+$(BUILD)/placed.odb: $(call sum,flow/detail_place.tcl flow/fanout_tree.tcl $(COMMON) $(BUILD)/stitched.odb)
 $(BUILD)/reports/place_setup.txt: $(call sum,flow/report_place.tcl $(COMMON) $(BUILD)/placed.odb)
 $(BUILD)/cts.odb: $(call sum,flow/cts.tcl flow/timing_summary.tcl flow/macro_branch.tcl tools/hooks/clock_tree.tcl $(COMMON) $(BUILD)/placed.odb)
 $(BUILD)/route_global.odb: $(call sum,flow/route_global.tcl flow/timing_summary.tcl $(COMMON) $(BUILD)/cts.odb)
@@ -182,6 +183,6 @@ signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
 # continuous integration
-CI_STEPS = model-test sim function place early eco check-route slack check-floorplan scan-check reset-check equivalence
+CI_STEPS = model-test sim b0-sim function place early eco check-route slack check-floorplan scan-check reset-check equivalence
 ci:
 	$(call run_steps,$(CI_STEPS))

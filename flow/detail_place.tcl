@@ -2,6 +2,31 @@ source flow/settings.tcl
 set previous_stage stitched
 source flow/open.tcl
 
+# scan enable and the synchronized resets reach nearly every flop, so each gets a tree planned by place before the
+# repairs, whose own buffering strung them into chains of up to 60 buffers (over 6 ns)
+source flow/fanout_tree.tcl
+set block [ord::get_db_block]
+set control_nets [list [[$block findBTerm scan_en] getNet]]
+foreach net [$block getNets] {
+    set resets 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+            incr resets
+        }
+    }
+    if {$resets > $control_tree_min_sinks} {
+        lappend control_nets $net
+    }
+}
+set tree 0
+foreach net $control_nets {
+    incr tree
+    lassign [build_fanout_tree $net $control_leaf_buffer $control_branch_buffer $tree_leaf_size control_tree_$tree] \
+        sinks buffers levels
+    puts "control tree on [$net getName]: $sinks sinks, $buffers buffers in $levels levels"
+}
+detailed_placement
+
 estimate_parasitics -placement
 buffer_ports
 repair_design

@@ -17,26 +17,67 @@ foreach inst [$block getInsts] {
 }
 set macros [lmap entry [lsort -integer -index 0 $macros] {lindex $entry 1}]
 
-# each macro pin held at a constant gets a tie cell of its own, which then stands in the channel by its pin; a
-# shared tie would send a wire along the channel to its mouth for every such pin
+# constant macro pins share tie cells in runs of neighbouring pins of one value along the pin edge, each tie in
+# the channel below its run. One tie a pin filled the channel rows at the macro ends and pushed ties out to the
+# mouths, and one tie for a whole macro would send its wire along the channel.
 set tie_masters [list [lindex $tie_low 0] [lindex $tie_high 0]]
 set ties 0
+set tie_pins 0
+set tie_centre [dict create]
 foreach macro $macros {
+    set constant_pins [dict create]
     foreach iterm [$macro getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 2} continue
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tie_masters} continue
-        incr ties
-        set tie [odb::dbInst_create $block [[$driver getInst] getMaster] macro_tie_$ties]
-        set tie_net [odb::dbNet_create $block macro_constant_$ties]
-        $iterm disconnect
-        $iterm connect $tie_net
-        [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+        set x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+        dict lappend constant_pins [list [[$driver getInst] getMaster] [$driver getMTerm]] [list $x $iterm]
+    }
+    dict for {source pins} $constant_pins {
+        lassign $source master mterm
+        set runs {}
+        set run {}
+        foreach entry [lsort -integer -index 0 $pins] {
+            if {[llength $run] == $tie_group_size
+                || ([llength $run] && [lindex $entry 0] - [lindex $run 0 0] > $tie_group_span * $dbu)} {
+                lappend runs $run
+                set run {}
+            }
+            lappend run $entry
+        }
+        lappend runs $run
+        foreach run $runs {
+            incr ties
+            set tie [odb::dbInst_create $block $master macro_tie_$ties]
+            set tie_net [odb::dbNet_create $block macro_constant_$ties]
+            [$tie findITerm [$mterm getName]] connect $tie_net
+            foreach entry $run {
+                set iterm [lindex $entry 1]
+                $iterm disconnect
+                $iterm connect $tie_net
+                incr tie_pins
+            }
+            dict set tie_centre $tie [expr {([lindex $run 0 0] + [lindex $run end 0]) / 2}]
+        }
+    }
+}
+
+# synthesis ties left without a load go
+set unloaded 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $tie_masters || [string match macro_tie_* [$inst getName]]} continue
+    set net [[$inst getFirstOutput] getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr unloaded
     }
 }
 global_connect
-puts "$ties macro pins got a tie cell of their own"
+puts "$tie_pins constant macro pins on $ties tie cells, $unloaded unloaded synthesis ties removed"
 
 set served [dict create]
 set taken {}
@@ -57,7 +98,11 @@ foreach macro $macros {
             set cell [$other getInst]
             if {![[$cell getMaster] isBlock] && ![dict exists $taken $cell]} {
                 dict set taken $cell 1
-                dict lappend served $macro [list [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}] $cell]
+                set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+                if {[dict exists $tie_centre $cell]} {
+                    set pin_x [dict get $tie_centre $cell]
+                }
+                dict lappend served $macro [list $pin_x $cell]
             }
         }
     }
@@ -116,14 +161,15 @@ for {set pair 0} {$pair < [llength $macros] / 2} {incr pair} {
 }
 
 set_routing_layers -signal $signal_layers
-global_placement -timing_driven -routability_driven -density $place_density
+# the placer weights nets by timing and leaves the netlist alone: the repairs after it buffer and size, and its own
+# repair passes had strung the reset and scan enable nets into chains of buffers
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
-# the channel cells are free again; no region holds them, since buffers that later repairs give their nets could
-# not join one and were placed outside the channel, up to 800 um from the macro pin they drive
+# the channel cells stay where they stand for the rest of the flow: freed, the repairs and legalization after
+# global placement moved 381 of the 448 read-data registers of run r14 up to 180 um away from their macro pins
 foreach macro $macros {
     foreach entry [dict get $served $macro] {
         set cell [lindex $entry 1]
-        $cell setPlacementStatus PLACED
         # the repair would put a new tie of its own outside the channel, at its mouth
         if {[[$cell getMaster] getName] in $tie_masters} {
             $cell setDoNotTouch 1

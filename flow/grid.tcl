@@ -21,7 +21,9 @@ add_pdn_stripe -grid core -layer Metal5 -width $metal5_strap_width \
     -offset [expr {($metal5_strap_first_row + 0.5) * $row_height - $metal5_strap_width / 2}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_strap_width -pitch $topmetal1_strap_pitch \
     -offset $topmetal1_strap_offset
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# each rail meets TopMetal1 through a stack one cut wide, on the routing tracks: it carries a few microamperes,
+# and stacks as wide as the strap took six of the nineteen vertical tracks of every fifth gcell
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 1 -ongrid {Metal2 Metal3 Metal4}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # memories: Metal5 across each macro meets its Metal4 supply pins

@@ -42,11 +42,14 @@ set frozen_core {1829.28 2744.28}
 set core_margin_x 10.08
 set core_margin_y 11.34
 set west_strip_width 400.0
-set macro_channel 80.0
-set macro_back_gap 20.0
+set macro_channel 106.0
+set macro_back_gap 10.0
 set macro_halo 4.0
 set memory_clock_pins {[AB]_CLK}
 set channel_reach 30.0
+# constant macro pins of one value share a tie in runs of up to eight pins, the kit's fanout limit, within this span
+set tie_group_size 8
+set tie_group_span 20.0
 set bank_pattern *u_banks*gen_bank*
 set line_memory_pattern *u_line_store*gen_memory*
 set plain_flops {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
@@ -83,6 +86,10 @@ set synchronizer_first_stage *.stage1*
 
 # placement
 set place_density 0.70
+# trees planned by place for scan enable and for reset nets with more loads than this
+set control_tree_min_sinks 64
+set control_leaf_buffer sg13g2_buf_4
+set control_branch_buffer sg13g2_buf_8
 
 # spares
 set spare_share 0.025
@@ -120,9 +127,12 @@ set macro_leaf_delay 0.3
 set macro_tap_tolerance 0.05
 
 # global routing
-# Metal2 carries the pin access, so it keeps the most room; Metal3 and Metal5 are all that leaves a macro channel
-# at its mouths, and the upper layers give a little for the grid's vias
-set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# Metal2 carries the pin access, so it keeps half its tracks: the routed layout of run r15 used 23% of them, pin
+# access included. Metal3 and Metal5 are all that leaves a macro channel at its mouths, and the upper layers give
+# a little for the grid's vias. Metal4 carries no pin access, and the router counts the grid's stacks on it as
+# obstructions, so it gives least. The vertical tracks beside the column's east edge ended 533 over with 0.65
+# and 0.15 on Metal2 and Metal4 (run r15).
+set layer_adjustments {Metal2 0.50 Metal3 0.3 Metal4 0.10 Metal5 0.15}
 set congestion_iterations 50
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
@@ -132,4 +142,6 @@ set bottom_routing_layer Metal2
 set top_routing_layer Metal5
 # fill cells only, placed before detailed routing: the kit's decap cells break Metal1 spacing (M1.b)
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
-set extraction_rules $platform_dir/rcx_patterns.rules
+# the kit's own extraction rules, which the sign-off extracts with too; the platform's rules read the routed
+# layout of run r14 about 0.08 ns faster on its worst paths
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -47,7 +47,7 @@ set aspect [expr {double([$core dy]) / [$core dx]}]
 check aspect [near $aspect $aspect_ratio 0.01] \
     [format "%.3f, core %.2f x %.2f um" $aspect [microns [$core dx]] [microns [$core dy]]]
 
-# macro column: one x, facing pairs with the lower one mirrored, 80 um channels, 20 um between backs
+# macro column: one x, facing pairs with the lower one mirrored, channels and gaps between backs as set
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

@@ -1,0 +1,60 @@
+# splits items {x y payload} by place, across the longer side, into groups of at most size, as full as they go
+proc split_by_place {items size} {
+    set count [llength $items]
+    if {$count <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set first [expr {$size * int(ceil($count / (2.0 * $size)))}]
+    concat [split_by_place [lrange $sorted 0 [expr {$first - 1}]] $size] \
+        [split_by_place [lrange $sorted $first end] $size]
+}
+
+# a tree of buffers, built by place from the sinks up: each group of sinks gets a buffer at its centre, and the
+# buffers are grouped the same way until the driver's own net holds at most size loads
+proc build_fanout_tree {net leaf_master branch_master size prefix} {
+    set block [ord::get_db_block]
+    set database [ord::get_db]
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            error "fanout tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no place"
+        }
+        $iterm disconnect
+        lappend items [list $x $y $iterm]
+    }
+    set sinks [llength $items]
+    set level 0
+    set buffers 0
+    while {[llength $items] > $size} {
+        set master [$database findMaster [expr {$level == 0 ? $leaf_master : $branch_master}]]
+        set next {}
+        foreach group [split_by_place $items $size] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+            incr buffers
+            set buffer [odb::dbInst_create $block $master ${prefix}_$buffers]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set branch [odb::dbNet_create $block ${prefix}_net_$buffers]
+            $branch setSigType [$net getSigType]
+            [$buffer findITerm X] connect $branch
+            foreach item $group {
+                [lindex $item 2] connect $branch
+            }
+            lappend next [list $x $y [$buffer findITerm A]]
+        }
+        set items $next
+        incr level
+    }
+    foreach item $items {
+        [lindex $item 2] connect $net
+    }
+    return [list $sinks $buffers $level]
+}
