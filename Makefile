@@ -151,16 +151,19 @@ cases:
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
-# every bench run in the simulator, beside the sign-off's own runs
+# every bench run in the simulator, beside the sign-off's own runs, with the memory checks bound into the
+# design's memory wrappers and line store (the sign-off's bench may not reach inside the design, so they run here)
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN))
 BENCH_RUNS = $(shell python3 -c 'import json, sys; print(" ".join(a.split("=")[1] for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN))
+MEMORY_CHECKS = tb/memory_checks.sv
 sim:
 	@mkdir -p build/sim
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  $(SIMULATE) $(SOURCES) $(BENCH_FILES) --top xsfe_tb +test=$$run > build/sim/$$run.log 2>&1; \
+	  $(SIMULATE) $(SOURCES) $(BENCH_FILES) $(MEMORY_CHECKS) --top xsfe_tb +test=$$run > build/sim/$$run.log 2>&1; \
+	  code=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' build/sim/$$run.log | tail -1); \
-	  echo "$$run: $${verdict:-no verdict}"; \
-	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	  echo "$$run: $${verdict:-no verdict} (exit $$code)"; \
+	  [ "$$verdict" = "BENCH PASS" ] && [ $$code -eq 0 ] || failed=1; \
 	done; exit $$failed
 
 # function group of the sign-off: lock, design, bench, coverage and mutants
