@@ -12,6 +12,7 @@ LOGS := $(BUILD)/logs
 
 include tools/tools.mk
 include eco/b0.mk
+include handoff.mk
 
 TOP = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN))
 SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
@@ -177,8 +178,10 @@ run_steps = @passed=0; failed=0; for step in $(1); do \
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # the whole sign-off on the final layout, then the project's own checks of what it does not measure
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff-run: $(BUILD)/xsfe.gds $(BUILD)/final.def $(BUILD)/synth/xsfe.v
-	signoff run -j $(THREADS) signoff/xsfe.toml
+	signoff run -j $(THREADS) signoff/xsfe.toml $(SIGNOFF_ARGS)
 
 SIGNOFF_STEPS = signoff-run check-sources check-route check-floorplan check-insertion scan-check reset-check \
 	idle-power equivalence
