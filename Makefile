@@ -34,6 +34,7 @@ all: place
 
 NETLIST ?= $(BUILD)/$(FINAL).v
 include tools/equivalence.mk
+include eco/eco.mk
 
 # synthesis
 synth: $(BUILD)/synth/xsfe.v
@@ -53,8 +54,8 @@ $(BUILD)/placed.odb: $(call sum,flow/detail_place.tcl flow/fanout_tree.tcl $(COM
 $(BUILD)/reports/place_setup.txt: $(call sum,flow/report_place.tcl $(COMMON) $(BUILD)/placed.odb)
 $(BUILD)/cts.odb: $(call sum,flow/cts.tcl flow/timing_summary.tcl flow/macro_branch.tcl tools/hooks/clock_tree.tcl $(COMMON) $(BUILD)/placed.odb)
 $(BUILD)/route_global.odb: $(call sum,flow/route_global.tcl flow/timing_summary.tcl $(COMMON) $(BUILD)/cts.odb)
-$(BUILD)/routed.odb: $(call sum,flow/route_detail.tcl flow/timing_summary.tcl $(COMMON) $(BUILD)/route_global.odb)
-$(BUILD)/final.odb: $(call sum,flow/eco.tcl flow/timing_summary.tcl flow/macro_branch.tcl $(COMMON) $(BUILD)/routed.odb)
+$(BUILD)/routed.odb: $(call sum,flow/route_detail.tcl $(COMMON) $(BUILD)/route_global.odb)
+$(BUILD)/final.odb: $(call sum,flow/eco.tcl flow/macro_branch.tcl $(COMMON) $(BUILD)/routed.odb $(BUILD)/routed.spef)
 
 STAGE_SCRIPT = $(firstword $(filter flow/%.tcl,$(patsubst $(SUMS)/%.sha256,%,$^)))
 $(BUILD)/setup.odb $(BUILD)/floorplan.odb $(BUILD)/scan.odb $(BUILD)/grid.odb $(BUILD)/global.odb \
@@ -66,23 +67,36 @@ $(BUILD)/route_global.odb $(BUILD)/routed.odb $(BUILD)/final.odb:
 $(BUILD)/scan.def $(BUILD)/placed.def $(BUILD)/cts.def $(BUILD)/routed.def $(BUILD)/final.def: %.def: %.odb
 	@test -f $@
 
+# the routed and final wires, extracted as the sign-off extracts them
+$(BUILD)/routed.spef: $(call sum,flow/extract.tcl flow/settings.tcl $(BUILD)/routed.def)
+$(BUILD)/final.spef: $(call sum,flow/extract.tcl flow/settings.tcl $(BUILD)/final.def)
+$(BUILD)/routed.spef $(BUILD)/final.spef:
+	EXTRACT_STAGE=$(basename $(@F)) openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl 2>&1 \
+	    | tee $(LOGS)/extract_$(basename $(@F)).log
+
+# timing of the final layout on those wires
+$(BUILD)/reports/final_timing.txt: $(call sum,flow/report_final.tcl flow/timing_summary.tcl flow/macro_branch.tcl \
+	    $(COMMON) $(BUILD)/final.odb $(BUILD)/final.spef)
+	$(LAYOUT) flow/report_final.tcl 2>&1 | tee $(LOGS)/report_final.log
+
 # layout stream: the final DEF with the kit's cell and macro layouts
 PYTHON_EXE ?= python3
 PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 MEMORY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-$(BUILD)/xsfe.gds: $(call sum,flow/merge_gds.py $(BUILD)/final.def)
-	$(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/final.def --top $(TOP) --out $@ \
+MERGE_GDS = $(PYTHON_EXE) flow/merge_gds.py --top $(TOP) \
 	    --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
 	    --lef $(MEMORY)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
 	    --gds $(PLATFORM)/gds/sg13g2_stdcell.gds --gds $(MEMORY)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
-	    --map $(PLATFORM)/sg13g2.map 2>&1 | tee $(LOGS)/merge_gds.log
+	    --map $(PLATFORM)/sg13g2.map
+$(BUILD)/xsfe.gds: $(call sum,flow/merge_gds.py $(BUILD)/final.def)
+	$(MERGE_GDS) --def $(BUILD)/final.def --out $@ 2>&1 | tee $(LOGS)/merge_gds.log
 
 floorplan: $(BUILD)/grid.odb
 place: $(BUILD)/reports/place_setup.txt
 cts: $(BUILD)/cts.odb
 route-global: $(BUILD)/route_global.odb
 route: $(BUILD)/routed.odb
-eco: $(BUILD)/final.odb
+eco: $(BUILD)/final.odb $(BUILD)/reports/final_timing.txt
 gds: $(BUILD)/xsfe.gds
 
 # pictures of the placed and the final layout
@@ -120,13 +134,11 @@ check-insertion: $(BUILD)/final.def
 	INSERTION_DEF=$(BUILD)/final.def INSERTION_SPEF=$(BUILD)/final.spef openroad -no_splash -threads $(THREADS) \
 	    -exit scripts/insertion_delay.tcl 2>&1 | tee $(LOGS)/insertion_delay.log
 
-check-route: $(BUILD)/final.odb
+check-route: $(BUILD)/reports/final_timing.txt
 	python3 scripts/check_route.py --timing $(BUILD)/reports/final_timing.txt --drc $(BUILD)/reports/eco_drc.rpt \
 	    --pending signoff/pending 2>&1 | tee $(LOGS)/check_route.log
 
 # idle power against the sustained run, on the final netlist and its extracted wires
-$(BUILD)/final.spef: $(BUILD)/final.odb
-	@test -f $@
 idle-power: $(BUILD)/$(FINAL).v $(BUILD)/$(FINAL).spef
 	SIMULATE="$(SIMULATE)" scripts/idle_power.sh $(BUILD)/$(FINAL).v $(BUILD)/$(FINAL).spef build/power
 
@@ -184,7 +196,8 @@ signoff-run: $(BUILD)/xsfe.gds $(BUILD)/final.def $(BUILD)/synth/xsfe.v
 	signoff run -j $(THREADS) signoff/xsfe.toml $(SIGNOFF_ARGS)
 
 SIGNOFF_STEPS = signoff-run check-sources check-route check-floorplan check-insertion scan-check reset-check \
-	idle-power equivalence
+	idle-power equivalence b0-eco b0-signoff-run b0-equivalence b0-check-floorplan b0-check-insertion b0-scan-check \
+	b0-reset-check b0-idle-power xor-below-metal1 handoff-A0 handoff-B0
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 

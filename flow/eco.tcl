@@ -5,14 +5,14 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# timing on the extracted wires of the routed layout
+# timing on the routed layout as the sign-off's extractor reads it
 read_spef $build_dir/routed.spef
 set block [ord::get_db_block]
 
-# repair on the routed design, then route what changed; the margins keep what extraction after the new routes
-# takes back
-set eco_setup_margin 0.02
-set eco_hold_margin 0.03
+# repair on the routed design, then route what changed; the margins leave 0.05 ns for the B0 stepping's spare
+# gates, and a little for what extraction after the new routes takes back
+set eco_setup_margin 0.07
+set eco_hold_margin 0.07
 remove_fillers
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
@@ -90,11 +90,7 @@ set antennas [check_antennas -report_file $build_dir/reports/eco_antenna.txt]
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 
-define_process_corner -ext_model_index 0 rules
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
-source flow/timing_summary.tcl
-set macro_summary [macro_summary $leaves $branch_registers]
-timing_summary $build_dir/reports/final_timing.txt \
-    [list "antenna violations $antennas" "cells added by repair $changed" "extracted $macro_summary"]
+set file [open $build_dir/reports/eco_summary.txt w]
+puts $file "antenna violations $antennas"
+puts $file "cells added by repair $changed"
+close $file

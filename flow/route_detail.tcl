@@ -15,13 +15,8 @@ detailed_route -output_drc $build_dir/reports/route_drc.rpt \
 set antennas [check_antennas -report_file $build_dir/reports/antenna.txt]
 puts "antenna violations after detailed routing: $antennas"
 
-# the database and the DEF go out before extraction, which drops the router's patches
+# the database and the DEF go out before extraction, which drops the router's patches, and the routed wires are
+# extracted from the DEF
 write_db $build_dir/routed.odb
 write_def $build_dir/routed.def
 
-define_process_corner -ext_model_index 0 rules
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/routed.spef
-read_spef $build_dir/routed.spef
-source flow/timing_summary.tcl
-timing_summary $build_dir/reports/routed_timing.txt [list "antenna violations $antennas"]

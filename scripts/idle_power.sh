@@ -27,8 +27,10 @@ case $wires in
         fail "the wires must be a SPEF, a DEF or none, not $wires" ;;
 esac
 
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
-    || fail "design.json names no bench files"
+# BENCH_DESIGN names another description's bench, as B0's patched one
+design=${BENCH_DESIGN:-design.json}
+bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") \
+    || fail "$design names no bench files"
 mkdir -p "$log_dir"
 
 # activity windows

@@ -68,6 +68,14 @@ from = ["rst_core_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "scan mode bypasses the reset synchronizers; resets are held static during shift"
 
+# in shift the reset synchronizers are bypassed, so the held fields' qualifier follows the raw reset there; the
+# scan test captures no ring access, and the fields are qualified as above in func
+[[crossing]]
+scheme = "other"
+from = ["u_ring.ring_address", "u_ring.ring_write", "u_ring.ring_write_data"]
+modes = ["shift"]
+reason = "scan capture moves no ring access; with scan_mode at 1 the qualifying request follows the raw reset"
+
 # planted faults in each unit's control logic, each of which the bench must catch
 [[fault]]
 patch = "tests/cases/faults/status_clear.patch"
