@@ -31,9 +31,9 @@ b0-eco: $(B0)/final.odb $(B0)/final.def $(B0)/final.v $(B0)/final.spef
 
 # the B0 netlist against the patched RTL
 b0-equivalence: $(B0)/final.v $(B0)/rtl/patched
-	@mkdir -p $(B0)/eqcheck
-	tools/equivalence.sh $(B0)/eqcheck $(B0)/final.v $(EQUIVALENCE_THREADS) $(EQUIVALENCE_BUDGET_S) $(TOP) \
-	    "$(INCLUDES)" $(B0_SOURCES) 2>&1 | tee $(B0)/eqcheck/equivalence.log
+	@mkdir -p $(B0)/equivalence
+	tools/equivalence.sh $(B0)/equivalence $(B0)/final.v $(EQUIVALENCE_THREADS) $(EQUIVALENCE_BUDGET_S) $(TOP) \
+	    "$(INCLUDES)" $(B0_SOURCES) 2>&1 | tee $(B0)/equivalence/equivalence.log
 
 # B0's synthesis, for the sign-off's equiv check against the patched RTL
 $(B0)/synth/xsfe.v: $(B0)/rtl/patched tools/synth.tcl constraints/xsfe.sdc
