@@ -142,9 +142,10 @@ check-route: $(BUILD)/reports/final_timing.txt
 idle-power: $(BUILD)/$(FINAL).v $(BUILD)/$(FINAL).spef
 	SIMULATE="$(SIMULATE)" scripts/idle_power.sh $(BUILD)/$(FINAL).v $(BUILD)/$(FINAL).spef build/power
 
-# the sign-off's own timing of the final layout, in both modes at every corner
+# the sign-off's own timing of the final layout, in both modes at every corner, and the specification's goals,
+# which take the bench's figures and the die's
 slack: $(BUILD)/final.def $(BUILD)/synth/xsfe.v
-	signoff run -j $(THREADS) signoff/xsfe.toml --only slack --out build/signoff/slack
+	signoff run -j $(THREADS) signoff/xsfe.toml --only bench,placement,slack,goals --out build/signoff/slack
 
 # supply feed points of the sign-off, generated from the routed layout and committed; a changed grid fails here
 check-sources: $(BUILD)/final.def
@@ -179,9 +180,9 @@ sim:
 	  [ "$$verdict" = "BENCH PASS" ] && [ $$code -eq 0 ] || failed=1; \
 	done; exit $$failed
 
-# function group of the sign-off: lock, design, bench, coverage and mutants
+# function group of the sign-off: lock, design, bench, coverage, mutants and the planted faults
 function:
-	signoff run -j $(THREADS) signoff/xsfe.toml --only lock,design,bench,coverage,mutants,goals,faults
+	signoff run -j $(THREADS) signoff/xsfe.toml --only lock,design,bench,coverage,mutants,faults
 
 # each step runs, whatever the one before it did, and the last line counts them
 run_steps = @passed=0; failed=0; for step in $(1); do \
