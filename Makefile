@@ -55,7 +55,8 @@ $(BUILD)/reports/place_setup.txt: $(call sum,flow/report_place.tcl $(COMMON) $(B
 $(BUILD)/cts.odb: $(call sum,flow/cts.tcl flow/timing_summary.tcl flow/macro_branch.tcl tools/hooks/clock_tree.tcl $(COMMON) $(BUILD)/placed.odb)
 $(BUILD)/route_global.odb: $(call sum,flow/route_global.tcl flow/timing_summary.tcl $(COMMON) $(BUILD)/cts.odb)
 $(BUILD)/routed.odb: $(call sum,flow/route_detail.tcl $(COMMON) $(BUILD)/route_global.odb)
-$(BUILD)/final.odb: $(call sum,flow/eco.tcl flow/macro_branch.tcl $(COMMON) $(BUILD)/routed.odb $(BUILD)/routed.spef)
+$(BUILD)/final.odb: $(call sum,flow/eco.tcl flow/macro_branch.tcl $(COMMON) $(BUILD)/routed.odb \
+	$(BUILD)/routed_slow.spef $(BUILD)/routed_fast.spef)
 
 STAGE_SCRIPT = $(firstword $(filter flow/%.tcl,$(patsubst $(SUMS)/%.sha256,%,$^)))
 $(BUILD)/setup.odb $(BUILD)/floorplan.odb $(BUILD)/scan.odb $(BUILD)/grid.odb $(BUILD)/global.odb \
@@ -73,10 +74,14 @@ $(BUILD)/final.spef: $(call sum,flow/extract.tcl flow/settings.tcl $(BUILD)/fina
 $(BUILD)/routed.spef $(BUILD)/final.spef:
 	EXTRACT_STAGE=$(basename $(@F)) openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl 2>&1 \
 	    | tee $(LOGS)/extract_$(basename $(@F)).log
+$(BUILD)/routed_slow.spef $(BUILD)/routed_fast.spef: $(BUILD)/routed.spef
+	@test -f $@
+$(BUILD)/final_slow.spef $(BUILD)/final_fast.spef: $(BUILD)/final.spef
+	@test -f $@
 
 # timing of the final layout on those wires
 $(BUILD)/reports/final_timing.txt: $(call sum,flow/report_final.tcl flow/timing_summary.tcl flow/macro_branch.tcl \
-	    $(COMMON) $(BUILD)/final.odb $(BUILD)/final.spef)
+	    $(COMMON) $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef)
 	$(LAYOUT) flow/report_final.tcl 2>&1 | tee $(LOGS)/report_final.log
 
 # layout stream: the final DEF with the kit's cell and macro layouts
@@ -130,8 +135,8 @@ check-floorplan: $(BUILD)/$(FINAL).def $(BUILD)/scan.def
 	    | tee $(LOGS)/check_floorplan.log
 
 # insertion delay on the routed layout's extracted wires
-check-insertion: $(BUILD)/final.def
-	INSERTION_DEF=$(BUILD)/final.def INSERTION_SPEF=$(BUILD)/final.spef openroad -no_splash -threads $(THREADS) \
+check-insertion: $(BUILD)/final.def $(BUILD)/final_slow.spef
+	INSERTION_DEF=$(BUILD)/final.def INSERTION_SPEF=$(BUILD)/final_slow.spef openroad -no_splash -threads $(THREADS) \
 	    -exit scripts/insertion_delay.tcl 2>&1 | tee $(LOGS)/insertion_delay.log
 
 check-route: $(BUILD)/reports/final_timing.txt

@@ -5,8 +5,10 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# timing on the routed layout as the sign-off's extractor reads it
-read_spef $build_dir/routed.spef
+# timing on the routed layout as the sign-off's extractor reads it, at each corner
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/routed_$corner.spef
+}
 set block [ord::get_db_block]
 
 # repair on the routed design, then route what changed; the margins leave 0.05 ns for the B0 stepping's spare

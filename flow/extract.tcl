@@ -11,3 +11,18 @@ read_def $build_dir/$stage.def
 define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/$stage.spef
+
+# one copy a timing corner, whose capacitance unit carries the corner's scale of wire capacitance against the
+# rules' nominal value, as the sign-off's parasitics carry it (the unit of its slow and fast SPEF files)
+set corner_capacitance {slow 1.12 fast 0.88}
+set file [open $build_dir/$stage.spef]
+set text [read $file]
+close $file
+foreach {corner scale} $corner_capacitance {
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
+        error "extract: no capacitance unit of 1 PF in $build_dir/$stage.spef"
+    }
+    set file [open $build_dir/${stage}_$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+}

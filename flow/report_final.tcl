@@ -6,7 +6,9 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # timing of the final layout on the sign-off's extraction, after the ECO's own lines
-read_spef $build_dir/final.spef
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/final_$corner.spef
+}
 source flow/macro_branch.tcl
 set leaves [macro_leaves]
 lassign [branch_of [branch_root [[[lindex $leaves 0 0] findITerm A] getNet]]] branch_nets branch_registers
