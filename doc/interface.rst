@@ -31,8 +31,8 @@ port                    dir  width       clock     use
 ``ring_in_valid``       in   1           clk_ring  ring byte valid
 ``ring_out_data``       out  8           clk_ring  ring bytes to the next node
 ``ring_out_valid``      out  1           clk_ring  ring byte valid
-``scan_en``             in   1           static    scan shift enable
-``scan_mode``           in   1           static    scan mode: clock gates on, reset bypass
+``scan_en``             in   1           see use   scan shift enable; also forces every clock gate on
+``scan_mode``           in   1           static    scan mode: reset bypass
 ``scan_in``             in   17          see use   chains 0 to 15 on clk_core, 16 on clk_ring
 ``scan_out``            out  17          see use   chain outputs, tied low until stitched
 ======================  ===  ==========  ========  ==========================================
@@ -74,7 +74,8 @@ bits  field         value
 15    header        0
 14    resume        0
 13    overrun       1 if the group was decoded with the lane's
-                    end-of-subpacket flag set
+                    end-of-subpacket flag set (A0 only, always 0
+                    in B0, where the flag holds the lane)
 12    precinct end  1 on the last code group of the job (as
                     ``lane_last``)
 11    line end      1 on the last code group of each band line
@@ -161,7 +162,8 @@ address  name                   access  reset  content
 0x01     ``CONTROL``            WO      0x00   bit 0 FLUSH: writing 1 starts a flush;
                                                reads 0
 0x02     ``LANE_ENABLE``        RW      0xFF   bit i enables lane i (lanes 0 to 7)
-0x03     ``STATUS``             W1C     0x00   sticky error bits and BUSY, below
+0x03     ``STATUS``             W1C     0x00   sticky error bits, BUSY and (B0) HOLD,
+                                               below
 0x04     ``DROPS``              RW      0x00   precincts dropped by errors,
                                                saturating at 255; any write clears it
 0x05     ``LANE_ENABLE_UPPER``  RW      ones   only when ``LANES`` is above 8: bit i
@@ -184,9 +186,17 @@ bit  name       set when
                 being parsed
 7    reserved   reads 0 in A0; the B0 stepping makes it HOLD (Otranto-XSFE
                 specification, Spare cells and the B0 stepping)
+7    HOLD (B0)  a lane is held at the end of a subpacket: set two cycles
+                after any lane's end-of-subpacket flag is first 1, and
+                again in every cycle while a flag stays 1
 ===  =========  ==========================================================
 
 Bits 0 to 4 are cleared by writing 1 to them. Writing 0 leaves a bit as it is.
+In B0 bit 7 is cleared in the same way, but only while no lane is held. A
+write of one leaves it set when any lane's flag was 1 in the cycle before the
+core performs the write. A held lane issues no fetch request and decodes
+nothing more until a flush or a core reset, so its job does not finish and
+BUSY stays set.
 
 Where requests meet
 -------------------
@@ -215,6 +225,26 @@ ring access during a core reset                ERROR, not performed
 ring access while another is outstanding       BUSY, not performed
 error while a lane's beat waits for ready      the beat is held until taken; the rest of its
                                                job is dropped if its precinct is dropped
+(B0) a lane's flag and a STATUS write of one   the set wins: HOLD stays 1 when any flag was 1 in
+                                               the cycle before the write
+(B0) flush while a lane is held                the flush clears every flag and drops every job
+                                               as above, and HOLD stays 1 until written with
+                                               one
+(B0) STATUS write of one after that flush      clears HOLD, since the flags are clear from the
+                                               cycle after the flush pulse and the write comes
+                                               in a later ring access
+(B0) STATUS read while a flag is being set     returns HOLD as registered, so a flag that is
+                                               first 1 in the cycle of the read or the one
+                                               before shows only on the next read
+(B0) error drops the precinct of a held job    the job ends as every dropped job does, the lane
+                                               keeps its flag until it loads its next job, and
+                                               HOLD stays set until written with one
+(B0) core reset while a lane is held           every flag and HOLD are cleared
+(B0) ring reset while a lane is held           nothing changes in the core: the lane stays held
+                                               and HOLD keeps its value
+(B0) write of one and read of STATUS in turn   the ring performs them in the order sent, one
+                                               access at a time, so the read returns HOLD as
+                                               the write left it, set again if a lane is held
 =============================================  ==================================================
 
 Resets
@@ -249,4 +279,7 @@ In shift mode (``scan_en`` and ``scan_mode`` at 1) chain c shifts from
 ``scan_in[c]`` to ``scan_out[c]`` on every rising edge of its clock, chains 0
 to 15 on ``clk_core`` and chain 16 on ``clk_ring``. Chain lengths and order
 are in the run record of the placement that stitched them. In func mode both
-inputs are 0 and ``scan_out`` holds no meaning.
+inputs are 0 and ``scan_out`` holds no meaning. ``scan_en`` is timed against
+``clk_core`` with half the 40 ns shift period outside the block, and reaches
+the ring chain's flops within one core period of the port, so it may change
+between any two test clock edges.

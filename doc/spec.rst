@@ -378,12 +378,14 @@ word of that subpacket has already been fetched, so that the next fetch would
 pass the subpacket's end. It is cleared when a job is loaded and at a flush.
 Well-formed packets never set it. In A0 the lane still fetches on, into the
 words that follow, and every code group decoded while the flag is set carries
-the overrun bit of its tag. The flag is registered one cycle before the fetch
+the overrun bit of its tag. In B0 the flag holds the lane instead (Spare cells
+and the B0 stepping). The flag is registered one cycle before the fetch
 request that it would block.
 
 Each lane's ``fetch_stall`` is one named net with a kept driver. While it is
 asserted the lane issues no fetch request and advances no decoding step. In A0
-it is asserted while the output skid buffer is full.
+it is asserted while the output skid buffer is full. In B0 it is also asserted
+while ``end_of_subpacket`` is set.
 
 Ring handshake
 ~~~~~~~~~~~~~~
@@ -417,9 +419,20 @@ clock         port          func                 shift
 ``clk_ring``  ``clk_ring``  40 ns, asynchronous  40 ns
 ============  ============  ===================  ==============
 
-In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1, every clock gate is
-forced on through its test enable, and each ``reset_sync`` passes its raw reset
-port. In ``func`` both are 0. Every register is a scan flop.
+In ``shift`` mode ``scan_mode`` is 1, so each ``reset_sync`` passes its raw
+reset port, and ``scan_en`` is 1 while the chains shift, which also forces every
+clock gate on through its test enable. In ``func`` both are 0. Every register is
+a scan flop. The ``shift`` constraints hold only ``scan_mode``, so ``scan_en``
+itself is timed there as a scan port, with half the 40 ns period against
+``clk_core``, to every scan enable of the core chains and every clock gate's
+test enable. The ring chain shifts on ``clk_ring``, which stays asynchronous to
+``clk_core`` in ``shift``, so the constraints hold its scan enables there.
+The layout flow times ``scan_en`` within one core period from the port to all
+of them, the ring chain's within the bound of a crossing, which is tighter than
+the shift budget, so no exception is needed. Scan enable and the synchronized core reset each reach about 15,000
+pins, and each gets a buffer tree planned by place before the repairs: groups
+of at most eight sinks by place, a buffer at each group's centre, four levels
+up to the driver.
 
 Each domain has an active-low reset, asserted asynchronously and released
 through a two-stage ``reset_sync``. What a reset of one domain alone does is
@@ -471,24 +484,35 @@ as wide, sized from the synthesis so that cells and macros fill 62% of the
 core, and fixed at RTL freeze (1829.28 by 2744.28 um). The fourteen macros (702.83 by
 136.97 um, 0.096 mm2 each, 1.35 mm2 in all) stand in one column in the middle
 of the die, in seven facing pairs. The lower macro of each pair is mirrored
-(MX) so that both pin edges face an 80 um channel, which holds the read-data
+(MX) so that both pin edges face a 106 um channel, which holds the read-data
 registers, the port-A write registers and the tie cells of both macros. Pairs
-are 20 um apart back to back, so the column is
-``7 * (2 * 136.97 + 80) + 6 * 20 = 2598`` um tall. The line-memory pair sits in
+are 10 um apart back to back, so the column is
+``7 * (2 * 136.97 + 106) + 6 * 10 = 2720`` um tall. The line-memory pair sits in
 the middle of the column. A west strip holds the ingress, parser, header
 decoder and splitter, with the codestream pins at mid-height. The east strip
 holds the crossbar and dispatch against the column and the lanes stacked north
 to south against the east edge, lane 0 at the north, each lane's port pins
 level with it. A south strip holds the ring node, the register file and the
-ring, reset and scan pins. Placement blockages keep logic out of the 20 um
+ring, reset and scan pins. Placement blockages keep logic out of the 10 um
 gaps between pair backs.
+
+Every signal of a channel leaves it at one of its two mouths, on Metal3 or
+Metal5, the only horizontal layers. In run r14, with 80 um channels, up to 375
+nets crossed the channel 20 um inside a mouth, where the two layers give 3.69
+tracks a um after the global router's adjustments (0.70 of Metal3's and 0.85
+of Metal5's tracks at 0.42 um). That needs at least 102 um, so the channel is
+106 um wide, and the gaps between backs, which carry no signal, went from 20 to
+10 um to make room. The channel cells stand by their pins for the whole flow.
+Constant pins share a tie cell in runs of up to eight neighbouring pins of one
+value, within 20 um, so that the ties take one channel row and do not spill
+into the mouths.
 
 Before the freeze, the first full placement (run r02) sized the core as
 follows. The
 scan-inserted cells take 1.756 mm2 and the macros 1.348 mm2, so 62%
 utilization needs a core of 5.006 mm2, which at 1.5:1 is 1826.88 um wide and
-2740.50 um tall. The macro column is 2598 um tall, which leaves about 71 um
-above and below it. The west strip is 400 um wide, the column 702.83 um, and
+2740.50 um tall. The macro column was then 2598 um tall, which left about 71 um
+above and below it (12 um in the frozen core since the channels were widened). The west strip is 400 um wide, the column 702.83 um, and
 the east strip takes the remaining 724 um. These sizes are smaller than the
 estimate of 2.1 by 3.2 mm made before synthesis, because the cells came out at 1.76 mm2
 rather than 2.8 to 3.3 mm2. The frozen outline is 2.40 um wider and 3.78 um
@@ -536,14 +560,99 @@ tied and gates kept, on a uniform grid with one more cluster within 80 um of
 each lane's ``fetch_stall`` driver. Spare flops hang on existing leaf clock
 nets and sit in the nearest chain.
 
-B0 makes two metal-only changes to the routed A0 database. First, each lane's
-``fetch_stall`` is also asserted while its ``end_of_subpacket`` flag is set, so
-a corrupt length holds the lane instead of running it into the next
-subpacket (one OR gate a lane). Second, bit 7 of ``STATUS`` becomes a sticky
-hold bit, set while any lane is held so and cleared by writing one (a spare
-flop and about 15 gates). A held lane stays held until a flush. The register
-file already has the ``STATUS`` write strobe, read select and bit 7 of the
-write and read data in A0.
+B0 is a metal-only respin of the routed A0 database with two changes, both
+built from spares, and A0 ships without them. The RTL changes stand as two
+patches to a copy of the frozen RTL (``eco/rtl``). Each change is a layout
+stage on the routed A0 database, the fetch hold first
+(``flow/b0_fetch_hold.tcl``) and HOLD second (``flow/b0_hold_status.tcl``),
+and each routes only the nets whose pins it changed. Placement, the layers
+below Metal1 and the clock tree stay as in A0.
+
+Fetch hold
+~~~~~~~~~~
+
+In B0 each lane's ``fetch_stall`` is asserted while its output skid buffer is
+full, as in A0, or while its ``end_of_subpacket`` flag is set. While it is
+asserted the lane issues no new fetch request and advances no decoding step. A
+request that is already registered still waits for its grant, and the beats in
+the output and skid registers still drain. The flag is set and cleared as in
+A0 (Lanes), so a held lane decodes nothing more of its job and stays held
+until a flush or a core reset. Its precinct is never released, so the front
+end soon stops taking the stream (``cs_tready`` low) and ``STATUS`` BUSY stays
+set. No code group is decoded with the flag set, so no B0 beat carries the
+overrun bit of its tag.
+
+One case ends a hold without a flush. When an error drops the precinct of the
+held job, the job is aborted as every job of a dropped precinct is, and the
+lane becomes free with its flag still set. The flag is cleared when the lane
+loads its next job.
+
+HOLD
+~~~~
+
+Bit 7 of ``STATUS`` is HOLD in B0. A register on the crossbar's clock,
+``lane_held``, takes the OR of the lanes' flags, and HOLD follows the rule of
+bits 0 to 4 with ``lane_held`` in place of an error pulse::
+
+    next HOLD = lane_held or (HOLD and not (STATUS write and write data bit 7))
+
+HOLD is therefore set two cycles after any lane's flag is first 1, and stays
+set while any lane is held. A write of one clears it only in a cycle in which
+``lane_held`` is 0, and a set and a write of one in the same cycle leave it
+set. Writing 0 leaves it as it is, a read returns the registered value, and a
+core reset clears it, ``lane_held`` included. A flush clears the flags, so
+``lane_held`` falls two cycles after the flush pulse, but HOLD stays set until
+it is written with one.
+
+The ``lane_held`` register exists for timing. The spares are X1 cells, and
+every place where HOLD can meet the register file's clear and read lies about
+2,200 um or more from the furthest flag. The sign-off timed that path in one
+cycle at 0.76 ns short of the period (func mode, slow corner), so the flags
+are registered once in the lanes' strip. The crossbar's clock runs in every
+cycle in which a flag can change, because a lane is busy in the cycle that
+sets its flag, a job is offered in the cycle before the load that clears it,
+a flush opens every gate, and each gate stays open for 3 cycles after.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+Each change may take at most 30 spare cells. On the routed A0 database of run
+r14 they take these:
+
+==========  ==============================================  ==============================
+change      logic                                           spare cells
+==========  ==============================================  ==============================
+fetch hold  each lane: a NOR2 of ``skid_valid`` and         8 NOR2, 12 inverters (20)
+            ``end_of_subpacket``, an inverter beside it
+            that drives ``fetch_stall``, and a second
+            inverter where stall loads take the inverted
+            level
+HOLD        NOR2 and NAND2 tree of the 8 flags into         2 scan flops, 7 NOR2, 1 NAND2,
+            ``lane_held``, the HOLD register with its       1 AND-OR-invert, 1 MUX2,
+            clear and keep logic, a MUX2 onto bit 7 of the  13 inverters (25)
+            read data, and inverters as repeaters
+==========  ==============================================  ==============================
+
+The stages find nets and spares by query. In the A0 netlist synthesis kept the
+name ``fetch_stall`` on the skid register's own output net, so that one net
+feeds two kinds of load in each lane. The fetch-hold stage follows it through
+the A0 buffers and inverters and moves a load to the new stall when the load
+reaches any register other than the lane's output and skid registers,
+``lane_job_ready`` and ``lane_busy``. A branch whose loads all move moves at
+its root, so that its A0 buffers stay with it. The A0 net is renamed
+``skid_valid``, and the new net takes the name ``fetch_stall``. The
+equivalence check of the B0 netlist against the patched RTL proves the split.
+
+The HOLD stage places each spare gate at the median of its inputs and the
+register that it leads to, and repeats longer wires with spare inverters, at
+most 450 um after an inverter and 250 um after a NAND2 or NOR2, or across the
+macro column on Metal5 where no spare lies within reach. Each register is the
+free spare flop on its clock (the crossbar's for ``lane_held``, the register
+file's free-running one for HOLD) whose furthest end, weighted, is nearest.
+The clear counts twice there, because it starts from the ring's held address
+and passes the register file's decode, which leaves it about half of the
+period. A flag whose register already drives the kit's limit of 8 loads is
+taken from an A0 copy of it behind a buffer or inverter.
 
 Internal interfaces
 -------------------
@@ -654,4 +763,5 @@ Register file to the rest (levels unless noted): ``flush`` (pulse),
 ``error_marker``, the pulse ``precinct_dropped`` for ``DROPS``, and the levels
 ``front_busy`` and ``back_busy`` for ``STATUS`` bit 6. The register file keeps
 ``status_write``, ``status_read_select``, and bit 7 of its write and read data
-as named nets for the B0 stepping.
+as named nets for the B0 stepping. In B0 it also takes ``lane_held``, the
+registered OR of the lanes' ``end_of_subpacket`` flags.

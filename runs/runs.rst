@@ -32,6 +32,12 @@ r12    ECO, macro retap        8               n/a       n/a       n/a        9,
 r13    ECO, macro taps         8               -0.019    -0.019    n/a        9,755     0      n/a          96,401
 r14    ECO, spare clocks,      8               -0.019    -0.019    +0.054     9,755     0      3,598,855    96,401
        whole sign-off
+f03    mutants check traced    8               n/a       n/a       n/a        n/a       n/a    n/a          n/a
+r15    aim, channels, ties,    8               +0.185    0.000     +0.063     141       0      3,349,533    96,799
+       control trees, whole
+       sign-off
+r16    grid stacks, Metal2,    8               -0.097    -0.600    n/a        14        0      n/a          96,799
+       sign-off to timing
 =====  ======================  ==============  ========  ========  =========  ========  =====  ===========  =======
 
 From r07 on, slack comes from extracted wires: r07's from the layout tool's
