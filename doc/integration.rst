@@ -226,9 +226,10 @@ corner. Read with all their lines, they give the block's worst slack within
 1 ps of the sign-off's (run r14: setup -0.0187 ns against -0.0193 ns in
 ``func`` at the slow corner).
 
-The models and the constraints of ``shift`` hold ``scan_en`` and
-``scan_mode`` at 1, and those of ``func`` hold them at 0, so each mode has its
-own models. The slow and fast parasitics are one extraction with the kit's
+The models and the constraints of ``shift`` hold ``scan_mode`` at 1 and time
+``scan_en`` as a scan port against ``clk_core``, with the ring chain's scan
+enables held, and those of ``func`` hold both at 0, so each mode has its own
+models. The slow and fast parasitics are one extraction with the kit's
 nominal rules, with capacitance scaled by 1.12 and 0.88. The SRAM's fast view
 is at -55 C, where the standard cells' is at -40 C.
 

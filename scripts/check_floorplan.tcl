@@ -184,12 +184,17 @@ while {[gets $file line] >= 0} {
         continue
     }
     if {$section eq ""} continue
-    # a supply entry of width 0 is a via placed on that layer, not a wire
+    # a supply entry of width 0 is a via placed on that layer, not a wire; the grid builder's patches of a stack
+    # (DRCFILL, at most 2 um long) keep its metal at the minimum area and are no wire either
     foreach {match layer width} [regexp -all -inline {(?:ROUTED|NEW) (\S+) (\d+|\()} $line] {
         set layer [string tolower $layer]
         if {$section eq "NETS" && $layer ni $allowed} {
             lappend outside "signal wire on $layer"
         } elseif {$section eq "SPECIALNETS" && $width ne "0" && $layer ni $supply_layers} {
+            if {[regexp {SHAPE DRCFILL \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> x1 y1 x2 y2]
+                && abs($x2 - $x1) + abs($y2 - $y1) <= 2 * $dbu} {
+                continue
+            }
             lappend outside "supply wire on $layer"
         }
     }
