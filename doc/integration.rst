@@ -24,7 +24,7 @@ Each row below is one port or bus, or one lane's ports. A position is taken
 along the edge from the die's south-west corner, in y on the west and east
 edges and in x on the south edge, at the pin's centre. Within a row the bits
 are not in index order, so the exact place of each pin is taken from the LEF
-abstract. The table is generated from the routed DEF of run r14 by
+abstract. The table is generated from the routed DEF of run r18 by
 ``make pin-table``.
 
 .. begin generated pin table, written by scripts/pin_table.py from the routed DEF
@@ -32,29 +32,29 @@ abstract. The table is generated from the routed DEF of run r14 by
 =====  =========================================================================================  =============  ======  ====  =========  =======
 edge   ports                                                                                      dir            layer   pins  from (um)  to (um)
 =====  =========================================================================================  =============  ======  ====  =========  =======
-west   cs_tdata[63:0]                                                                             input          Metal3  64    1459.50    1582.98
-west   cs_tkeep[7:0]                                                                              input          Metal3  8     1536.78    1545.18
-west   cs_tlast                                                                                   input          Metal3  1     1535.94    1535.94
-west   cs_tready                                                                                  output         Metal3  1     1535.10    1535.10
-west   cs_tvalid                                                                                  input          Metal3  1     1534.26    1534.26
 west   clk_core                                                                                   input          Metal3  1     1383.48    1383.48
-east   lane 0: lane_data[63:0], lane_last[0], lane_ready[0], lane_tag[15:0], lane_valid[0]        input, output  Metal3  83    2412.90    2508.66
-east   lane 1: lane_data[127:64], lane_last[1], lane_ready[1], lane_tag[31:16], lane_valid[1]     input, output  Metal3  83    2197.02    2412.06
-east   lane 2: lane_data[191:128], lane_last[2], lane_ready[2], lane_tag[47:32], lane_valid[2]    input, output  Metal3  83    1833.30    2069.34
-east   lane 3: lane_data[255:192], lane_last[3], lane_ready[3], lane_tag[63:48], lane_valid[3]    input, output  Metal3  83    1499.82    1715.70
-east   lane 4: lane_data[319:256], lane_last[4], lane_ready[4], lane_tag[79:64], lane_valid[4]    input, output  Metal3  83    1041.18    1168.02
-east   lane 5: lane_data[383:320], lane_last[5], lane_ready[5], lane_tag[95:80], lane_valid[5]    input, output  Metal3  83    697.62     1040.34
-east   lane 6: lane_data[447:384], lane_last[6], lane_ready[6], lane_tag[111:96], lane_valid[6]   input, output  Metal3  83    354.90     637.14
-east   lane 7: lane_data[511:448], lane_last[7], lane_ready[7], lane_tag[127:112], lane_valid[7]  input, output  Metal3  83    142.38     305.34
-south  rst_core_n                                                                                 input          Metal4  1     789.60     789.60
-south  scan_mode                                                                                  input          Metal4  1     797.28     797.28
-south  rst_ring_n                                                                                 input          Metal4  1     798.24     798.24
-south  ring_in_data[7:0]                                                                          input          Metal4  8     821.28     837.60
-south  scan_en                                                                                    input          Metal4  1     836.64     836.64
-south  ring_out_data[7:0]                                                                         output         Metal4  8     839.52     887.52
-south  clk_ring                                                                                   input          Metal4  1     852.00     852.00
-south  ring_in_valid                                                                              input          Metal4  1     879.84     879.84
-south  ring_out_valid                                                                             output         Metal4  1     883.68     883.68
+west   cs_tvalid                                                                                  input          Metal3  1     1246.14    1246.14
+west   cs_tready                                                                                  output         Metal3  1     1245.30    1245.30
+west   cs_tlast                                                                                   input          Metal3  1     1244.46    1244.46
+west   cs_tkeep[7:0]                                                                              input          Metal3  8     1237.74    1243.62
+west   cs_tdata[63:0]                                                                             input          Metal3  64    1183.98    1236.90
+east   lane 0: lane_data[63:0], lane_last[0], lane_ready[0], lane_tag[15:0], lane_valid[0]        input, output  Metal3  83    2412.90    2481.78
+east   lane 1: lane_data[127:64], lane_last[1], lane_ready[1], lane_tag[31:16], lane_valid[1]     input, output  Metal3  83    2070.18    2412.06
+east   lane 2: lane_data[191:128], lane_last[2], lane_ready[2], lane_tag[47:32], lane_valid[2]    input, output  Metal3  83    1726.62    1927.38
+east   lane 3: lane_data[255:192], lane_last[3], lane_ready[3], lane_tag[63:48], lane_valid[3]    input, output  Metal3  83    1383.90    1452.78
+east   lane 4: lane_data[319:256], lane_last[4], lane_ready[4], lane_tag[79:64], lane_valid[4]    input, output  Metal3  83    1128.54    1383.06
+east   lane 5: lane_data[383:320], lane_last[5], lane_ready[5], lane_tag[95:80], lane_valid[5]    input, output  Metal3  83    697.62     777.42
+east   lane 6: lane_data[447:384], lane_last[6], lane_ready[6], lane_tag[111:96], lane_valid[6]   input, output  Metal3  83    354.90     696.78
+east   lane 7: lane_data[511:448], lane_last[7], lane_ready[7], lane_tag[127:112], lane_valid[7]  input, output  Metal3  83    186.90     354.06
+south  ring_in_data[7:0]                                                                          input          Metal4  8     597.60     616.80
+south  clk_ring                                                                                   input          Metal4  1     610.08     610.08
+south  ring_out_data[7:0]                                                                         output         Metal4  8     611.04     629.28
+south  scan_en                                                                                    input          Metal4  1     617.76     617.76
+south  rst_ring_n                                                                                 input          Metal4  1     630.24     630.24
+south  scan_mode                                                                                  input          Metal4  1     635.04     635.04
+south  rst_core_n                                                                                 input          Metal4  1     636.00     636.00
+south  ring_in_valid                                                                              input          Metal4  1     636.96     636.96
+south  ring_out_valid                                                                             output         Metal4  1     649.44     649.44
 =====  =========================================================================================  =============  ======  ====  =========  =======
 
 .. end generated pin table
@@ -98,10 +98,10 @@ clock         corner  earliest (ns)  latest (ns)
 ``clk_ring``  fast    0.286          0.289
 ============  ======  =============  ===========
 
-At the slow corner the insertion check of run r14 gives 2.857 ns at most to
+At the slow corner the insertion check of run r18 gives 2.637 ns at most to
 any sink (the specification's limit is 3.0 ns). The 1,415 port registers of
-``clk_core`` have a mean arrival of 2.524 ns and lie within 0.257 ns of it,
-and the 39 of ``clk_ring`` a mean of 0.585 ns. The macro branch runs 0.449 ns
+``clk_core`` have a mean arrival of 2.249 ns and lie within 0.088 ns of it,
+and the 39 of ``clk_ring`` a mean of 0.385 ns. The macro branch runs 0.406 ns
 ahead of the registers.
 
 Resets
@@ -148,30 +148,30 @@ Test
 In scan shift, ``scan_en`` and ``scan_mode`` are both 1, and chains 0 to 15
 shift on ``clk_core`` and chain 16 on ``clk_ring``. In function mode both
 are 0. The SRAMs have no BIST connection and are not tested by scan. The scan
-ports are on Metal4. The chain lengths are those of run r14.
+ports are on Metal4. The chain lengths are those of run r18.
 
 .. begin generated scan port table, written by scripts/pin_table.py from the routed DEF
 
 =====  ========  =====  ============  =============
 chain  clock     flops  scan_in (um)  scan_out (um)
 =====  ========  =====  ============  =============
-0      clk_core  962    66.24         68.16
-1      clk_core  962    180.48        182.40
-2      clk_core  962    294.72        296.64
-3      clk_core  962    409.44        411.36
-4      clk_core  962    523.68        525.60
-5      clk_core  962    637.92        639.84
-6      clk_core  962    752.16        754.08
-7      clk_core  962    866.40        868.32
-8      clk_core  962    981.12        983.04
-9      clk_core  962    1095.36       1097.28
-10     clk_core  962    1209.60       1211.52
-11     clk_core  961    1323.84       1325.76
-12     clk_core  961    1438.08       1440.00
-13     clk_core  961    1552.80       1554.72
-14     clk_core  961    1667.04       1668.96
-15     clk_core  961    1781.28       1783.20
-16     clk_ring  53     2.40          913.44
+0      clk_core  960    66.24         68.16
+1      clk_core  960    180.48        182.40
+2      clk_core  960    294.72        296.64
+3      clk_core  960    409.44        411.36
+4      clk_core  960    523.68        525.60
+5      clk_core  959    637.92        639.84
+6      clk_core  959    752.16        754.08
+7      clk_core  959    866.40        868.32
+8      clk_core  959    981.12        983.04
+9      clk_core  959    1095.36       1097.28
+10     clk_core  959    1209.60       1211.52
+11     clk_core  959    1323.84       1325.76
+12     clk_core  959    1438.08       1440.00
+13     clk_core  959    1552.80       1554.72
+14     clk_core  959    1667.04       1668.96
+15     clk_core  959    1781.28       1783.20
+16     clk_ring  55     2.40          903.84
 =====  ========  =====  ============  =============
 
 .. end generated scan port table

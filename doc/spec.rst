@@ -617,19 +617,19 @@ Spare cells used
 ~~~~~~~~~~~~~~~~
 
 Each change may take at most 30 spare cells. On the routed A0 database of run
-r14 they take these:
+r18 they take these:
 
 ==========  ==============================================  ==============================
 change      logic                                           spare cells
 ==========  ==============================================  ==============================
-fetch hold  each lane: a NOR2 of ``skid_valid`` and         8 NOR2, 12 inverters (20)
+fetch hold  each lane: a NOR2 of ``skid_valid`` and         8 NOR2, 9 inverters (17)
             ``end_of_subpacket``, an inverter beside it
             that drives ``fetch_stall``, and a second
             inverter where stall loads take the inverted
             level
-HOLD        NOR2 and NAND2 tree of the 8 flags into         2 scan flops, 7 NOR2, 1 NAND2,
+HOLD        NOR2 and NAND2 tree of the 8 flags into         2 scan flops, 5 NOR2, 3 NAND2,
             ``lane_held``, the HOLD register with its       1 AND-OR-invert, 1 MUX2,
-            clear and keep logic, a MUX2 onto bit 7 of the  13 inverters (25)
+            clear and keep logic, a MUX2 onto bit 7 of the  14 inverters (26)
             read data, and inverters as repeaters
 ==========  ==============================================  ==============================
 

@@ -13,11 +13,12 @@ synth = "$layout/synth/xsfe.v"
 def = "$layout/final.def"
 gds = "$layout/xsfe.gds"
 
-# only metal and vias may change from A0's final layout
+# from A0's final layout only the signal layers may change, Metal1 to Metal5 and Via1 to Via4; the grid's
+# TopMetal1 and its vias stay
 [frozen]
 start = "$a0/final.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "ports", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1"]
 
 [[mode]]
 name = "func"
