@@ -24,6 +24,13 @@ b0-sources:
 	  patch --directory=$(B0) --strip=1 --forward --batch --fuzz=0 --no-backup-if-mismatch --quiet < $$patch \
 	    || { echo "b0-sources: $$patch does not apply"; exit 1; }; \
 	done
+	@# the planted faults of A0, aimed at the patched copy that B0's bench runs on
+	@rm -rf $(B0)/faults
+	@mkdir -p $(B0)/faults
+	@for fault in tests/cases/faults/*.patch; do \
+	  sed -e 's#^diff --git a/rtl/\(\S*\) b/rtl/#diff --git a/$(B0)/rtl/\1 b/$(B0)/rtl/#' \
+	      -e 's#^--- a/rtl/#--- a/$(B0)/rtl/#' -e 's#^+++ b/rtl/#+++ b/$(B0)/rtl/#' $$fault > $(B0)/faults/$$(basename $$fault); \
+	done
 
 # every run of the bench on the patched copy, from the copy's own folder so that it reads the copied cases
 b0-sim: b0-sources

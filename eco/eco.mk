@@ -43,7 +43,9 @@ $(B0)/synth/xsfe.v: $(B0)/rtl/patched tools/synth.tcl constraints/xsfe.sdc
 $(B0)/xsfe.gds: $(B0)/final.def flow/merge_gds.py
 	$(MERGE_GDS) --def $(B0)/final.def --out $@ 2>&1 | tee $(B0)/logs/merge_gds.log
 
-# the whole sign-off of B0, on its patched sources, then the project's own checks of B0
+# the whole sign-off of B0, on its patched sources, then the project's own checks of B0; SIGNOFF_ARGS_B0=--record
+# writes its figures to runs/signoff.csv beside A0's
+SIGNOFF_ARGS_B0 ?=
 b0-signoff-run: b0-sources $(B0)/xsfe.gds $(B0)/final.def $(B0)/synth/xsfe.v
 	signoff run -j $(THREADS) signoff/xsfe_b0.toml $(SIGNOFF_ARGS_B0)
 

@@ -85,23 +85,24 @@ from = ["u_ring.ring_address", "u_ring.ring_write", "u_ring.ring_write_data"]
 modes = ["shift"]
 reason = "scan capture moves no ring access; with scan_mode at 1 the qualifying request follows the raw reset"
 
-# planted faults in each unit's control logic, each of which the bench must catch
+# planted faults of A0 in each unit's control logic, which make b0-sources aims at the patched copy of the
+# RTL; the bench must catch each
 [[fault]]
-patch = "tests/cases/faults/status_clear.patch"
+patch = "build/b0/faults/status_clear.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/resume_notice.patch"
+patch = "build/b0/faults/resume_notice.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/line_above.patch"
+patch = "build/b0/faults/line_above.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/levels.patch"
+patch = "build/b0/faults/levels.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/ring_answer.patch"
+patch = "build/b0/faults/ring_answer.patch"
 fails = "bench"
