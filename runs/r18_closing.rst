@@ -78,3 +78,41 @@ Global routing
 r18's global routes are r16's: 7 tracks over on 7 edges, and 14 on 14 after the repair's incremental route, at
 the mouths of four channels on the column's east side. The pending row ``spec:global_route`` stays with that
 figure.
+
+B0 on r18
+---------
+
+``make b0-eco`` ran B0's two stages on r18's final database: the fetch hold took 17 spare cells (8 NOR2, 9
+inverters) and HOLD 26 (2 scan flops, 5 NOR2, 3 NAND2, 1 AND-OR-invert, 1 MUX2, 14 inverters), each within the
+specification's 30; no cell was added, moved, resized or removed, and the router rerouted 141 nets with no
+violation and no antenna fault. B0's whole sign-off (``signoff/xsfe_b0.toml``):
+
+``SIGNOFF FAIL xsfe_b0 (not signed off): 27 passed; failed: frozen, slack, faults, record; open: mutants``.
+
+- slack: func setup at the slow corner -0.041 ns on 4 of 31,248 endpoints, lane 2's ``end_of_subpacket``
+  through the stage's spare NOR2 and inverter to the lane's output data registers. The flag's X1 register now
+  drives 139 fF and the spare inverter 124 fF of the moved stall loads. The stage's own report, on the layout
+  tool's extraction, read +0.225 ns, so it did not see the miss. Every other setup and hold item passes (hold
+  +0.106 ns, shift +0.176 ns). This stands in ``signoff/pending`` as ``xsfe_b0:slack``.
+- frozen: the configuration named the signal layers as frozen, where they are the layers that a metal-only
+  change may route on. With the grid's TopVia1 and TopMetal1 frozen instead, the check run again on the same
+  layout passes 8 of 8: placement, base layers, clock tree, pins, ports, outline and the two grid layers.
+- faults: A0's planted fault patches changed ``rtl/``, which B0's bench never reads. ``make b0-sources`` now
+  aims them at the patched copy, and the check run again passes 5 of 5.
+- record: ``runs/signoff.csv`` has no B0 row yet; a whole run with ``SIGNOFF_ARGS_B0=--record`` writes one.
+
+DRC (main rules), LVS, routing, antennas, IR drop (0.47%), power (153.6 mW), electrical, crossings, equiv and rtl
+(against the patched RTL), coverage (96.98% and 95.81%) and the bench (0.858 groups a cycle, fetch latency 9)
+pass. The project's own checks of B0: equivalence with the patched RTL passes (57 s), insertion delay 2.447 ns
+(on the stages' own extraction, nominal), scan shift 17 of 17 on A0's chains, reset 0 of 18 unknown, idle power 8.40% of sustained (A0: 8.40%). The
+layer check of the two GDS files passes: every layer below Metal1 that either holds (Activ, GatPoly, Cont, pSD,
+NWell) is equal, flattened, in 178 s. The
+floorplan check failed only its ``layers`` item, as A0's did, before the check was mended.
+
+The kit's extra DRC rules
+-------------------------
+
+The sign-off's DRC was run once more on r18's A0 GDS with the extra rules on and every time-out twelve times
+longer (``patience = 12`` in a copy of ``signoff/xsfe.toml`` with ``extra_rules = true``; ``signoff run -j 1
+--only drc``), on one core beside the runs above. The main rules' part had finished; the extra rules ran for 45
+minutes without writing a result, and the run ended with the session. No marker of the extra rules is known.

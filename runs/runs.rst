@@ -38,6 +38,11 @@ r15    aim, channels, ties,    8               +0.185    0.000     +0.063     14
        sign-off
 r16    grid stacks, Metal2,    8               -0.097    -0.600    n/a        14        0      n/a          96,799
        sign-off to timing
+r17    sign-off's extractor,   8               -0.097    -0.601    +0.100     14        0      n/a          96,799
+       sign-off to timing
+r18    corner parasitics,      8               +0.072    0.000     +0.106     14        0      3,359,079    96,799
+       A0 and B0 whole
+       sign-off
 =====  ======================  ==============  ========  ========  =========  ========  =====  ===========  =======
 
 From r07 on, slack comes from extracted wires: r07's from the layout tool's

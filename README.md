@@ -6,89 +6,107 @@ AXI4-Stream, parses its markers and headers, stores each precinct's
 subpackets by band in twelve two-port SRAM banks, and unpacks them in eight
 lanes that send four-coefficient code groups, with tags, to the dequantizer.
 An 8-bit register ring carries configuration and status. The block is one
-flat level, `xsfe`, so no flat-timing script across levels is needed.
+flat level, `xsfe`, so no flat-timing script across levels is needed. It is
+delivered in two revisions: A0, and B0, a metal-only respin of A0's routed
+layout that holds a lane at a corrupt subpacket end and reports it in
+`STATUS` bit 7 (see the specification, Spare cells and the B0 stepping).
 
 ![routed layout](runs/xsfe_routed.png)
 
-The design is **not signed off**. The whole sign-off has run on the routed
-full-size layout in both modes at every corner (run r14); what it still
-fails is listed in `signoff/pending` with its figure, and summed up below.
-The RTL is frozen (see the specification, RTL freeze).
+Neither revision is **signed off**. On A0's closing run (r18) the whole
+sign-off gives SIGNOFF OPEN: 29 checks pass, and only the mutants check stays
+open, on a fault of the check itself that the pending list names with its
+smallest case. Global routing still ends 14 tracks over its adjusted capacity,
+and the codestream syntax is unchecked against the standard. B0 misses setup
+by 0.041 ns on one new stall path, and its sign-off figures are not yet
+recorded (all below). The RTL is frozen (see the specification, RTL freeze).
 
 ## Targets and results
 
-Figures come from the runs in `runs/`, each named in the table. Runs r11 and
-r14 ran on the commits their records name; the RTL, constraints and flow of
-this tree are those of r14 (commit `8655612`).
+Figures come from the runs in `runs/`, each named in the table. A0's are
+those of its closing run r18 (commit `836d8cb`, whose RTL, constraints, flow
+and sign-off configuration are this tree's but for the floorplan check's
+handling of the grid's stack patches, commit `ac9d60f`); B0's come from the
+same `make signoff` run, on B0's layout made from r18's.
 
-| target | limit | measured | run |
+| target | limit | A0 (r18) | B0 (r18) |
 | --- | --- | --- | --- |
-| lowest lane's code groups a cycle, 2 bits per sample | at least 0.75 | 0.858 | r11 (bench `workload`) |
-| bank read request to first code group, no contention | at most 9 cycles | 9 | r11 (bench `fetch`) |
-| cells at synthesis | about 105,000 | 96,401 at 8 lanes (105,193 at 9, see the specification) | r01, r11 |
-| utilization at the floorplan | 62% | 61.99% | r11 |
-| outline, frozen | 1.5 times as tall as wide | core 1829.28 x 2744.28 um | r11 |
-| setup, both modes, slow, typical and fast corners, sign-off | no negative slack | func slow -0.019 ns on 1 of 31,282 endpoints (pending); func typical +1.426, fast +2.115; shift slow +0.968, typical +2.961, fast +4.060 ns | r14 |
-| hold, both modes, every corner, sign-off | no negative slack | +0.054 ns at the fast corner, met in every mode and corner | r14 |
-| global route overflow | none | 9,755 tracks over the adjusted capacity on 4,611 gcell edges (pending) | r14 |
-| router violations, antenna faults | none | 0 and 0 | r14 |
-| DRC (main rules of the kit's deck), LVS | clean | DRC 0 markers (the extra rules not run), LVS clean | r14 |
-| static IR drop, feeds at the chip's TopMetal2 crossings | at most 3% a rail | 0.14% (1.70 mV) | r14 |
-| power in the sustained run, typical corner | reported | 162.4 mW (clock 46.3, macros 6.1, leakage 0.03) | r14 |
-| idle standard-cell power over sustained | at most 15% | 8.22% (14.27 of 173.60 mW) | r14 |
-| core clock insertion delay, slow corner, extracted | at most 3.0 ns | 2.857 ns (mean 2.552 ns) | r14 |
-| macro branch ahead of its registers | about 0.4 ns | 0.449 ns, extracted | r14 |
-| port registers about their mean clock arrival | within 0.3 ns | 0.257 ns about the mean; the sign-off's port skew 0.243 ns | r14 |
-| clock slew at registers, typical corner | at most 150 ps | 61 ps at most | r14 |
-| spare cells | at least 2%, 5 or more kinds, one cluster within 80 um of each fetch stall, flops on existing leaves and chains | 2.12% of the non-fill instances (2,970 cells), 6 kinds, 8 of 8 lanes, 330 spare flops all on shared leaves | r14 |
-| scan chains | 16 core chains within one flop, 1 ring chain | 961 to 962 flops, ring 53 | r14 |
-| scan shift through every chain, final netlist | every chain | 17 of 17 | r14 |
-| control outputs unknown after reset, four states, final netlist | none | 0 of 18 | r14 |
-| final netlist equal to the RTL | proven | equivalent (the project's check, and the sign-off's equiv and rtl checks) | r14 |
-| coverage of the RTL by the bench | 90% of lines and of branches | 96.96% and 95.78% | r11 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | not judged: the sign-off's mutated netlist fails with no mutant on (a 'tool:' row) | f02, r11 |
-| planted faults caught (stand-in for mutants) | every one | 5 of 5 | r11 |
+| lowest lane's code groups a cycle, 2 bits per sample | at least 0.75 | 0.858 (bench `workload`) | 0.858 (patched bench) |
+| bank read request to first code group, no contention | at most 9 cycles | 9 (bench `fetch`) | 9 |
+| cells at synthesis | about 105,000 | 96,799 at 8 lanes (105,193 at 9, see the specification) | 96,365 (patched RTL) |
+| cells placed, final utilization | about 105,000 | 121,079, 66.9% | same cells (metal-only) |
+| outline, frozen | 1.5 times as tall as wide, die at most 5,117,330 um2 | core 1829.28 x 2744.28 um, die 5,117,327 um2 | same |
+| setup, slow corner, sign-off | no negative slack, +0.05 ns for B0 | func +0.072, shift +0.176 ns (typical and fast +1.687 and +2.269, +2.483 and +3.705) | func -0.041 ns on 4 endpoints (pending), shift +0.176 ns |
+| hold, every mode and corner, sign-off | no negative slack | +0.106 ns at the fast corner | +0.106 ns |
+| slew, capacitance and fanout | the kit's and the constraints' limits | every item passes | every item passes |
+| global route overflow | none | 14 tracks over on 14 edges after repair (pending) | same routes but B0's own |
+| router violations, antenna faults | none | 0 and 0 | 0 and 0, 141 nets rerouted |
+| DRC (main rules of the kit's deck), LVS | clean | 0 markers, clean (extra rules below) | 0 markers, clean |
+| layers below Metal1, A0 against B0 | equal | n/a | equal on all 5 drawn layers below Metal1 (Activ, GatPoly, Cont, pSD, NWell) |
+| static IR drop, feeds at the chip's TopMetal2 crossings | at most 3% a rail | 0.47% (5.7 mV) | 0.47% |
+| power in the sustained run, typical corner | reported | 153.6 mW (clock 42.4, macros 6.1, leakage 0.03) | 153.6 mW |
+| idle standard-cell power over sustained | at most 15% | 8.40% | 8.40% |
+| core clock insertion delay, slow corner, extracted | at most 3.0 ns | 2.637 ns (mean 2.276 ns) | 2.447 ns (the stages' own extraction, nominal) |
+| macro branch ahead of its registers | about 0.4 ns | 0.406 ns | same tree |
+| port registers about their mean clock arrival | within 0.3 ns | 0.088 ns | same tree |
+| clock slew at registers, typical corner | at most 150 ps | 61 ps | 61 ps |
+| spare cells | at least 2%, 5 or more kinds, one cluster within 80 um of each fetch stall, flops on existing leaves and chains | 2.19% (2,646 cells), 6 kinds, 8 of 8 lanes, 294 spare flops all on shared leaves | 17 and 26 spare cells used by the two changes (at most 30 each) |
+| scan chains, scan shift through every chain | 16 core chains within one flop, 1 ring chain; every chain | 959 to 960 flops, ring 55; 17 of 17 | A0's chains; 17 of 17 |
+| control outputs unknown after reset, four states | none | 0 of 18 | 0 of 18 |
+| final netlist equal to the RTL | proven | equivalent (the project's check, and the sign-off's equiv and rtl checks) | equivalent to the patched RTL (the project's check, and the sign-off's equiv and rtl checks) |
+| coverage of the RTL by the bench | 90% of lines and of branches | 96.96% and 95.78% | 96.98% and 95.81% |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | not judged: the check's own netlist is misread by its simulator (a 'tool:' row) | same |
+| planted faults caught (stand-in for mutants) | every one | 5 of 5 | 5 of 5, the faults aimed at the patched copy (rerun of the faults check) |
 
 The runs are listed in `runs/runs.rst`, each with its record, and the
-sign-off's main figures are recorded in `runs/signoff.csv`.
+sign-off's main figures of A0's closing run are recorded in
+`runs/signoff.csv`.
 
 ## What is closed and what is open
 
 Closed: the specification, the interface description, the review table and
 the integration notes (in `doc/`), the reference model and case generator
 (`model/`), the RTL of every unit at full size (`rtl/`), the self-checking
-bench with twelve runs (`tb/`), the constraints (`constraints/`), and the
-flow from synthesis to GDS (`flow/`), with scan, spares, the clock tree and
-its early macro branch, routing and an ECO stage. The RTL is frozen.
+bench with twelve runs (`tb/`), the constraints (`constraints/`), the flow
+from synthesis to GDS (`flow/`), with scan, spares, planned trees for scan
+enable and reset, the clock tree and its early macro branch, routing, the
+sign-off's extraction and an ECO stage, and the B0 stepping: its RTL and
+bench patches and its two ECO stages (`eco/`, `flow/b0_*.tcl`), with a
+sign-off configuration of its own. The RTL is frozen.
 
-Open, each with its figure in `signoff/pending`:
+Open, each in `signoff/pending`:
 
-- setup in `func` at the slow corner misses by 0.019 ns on one endpoint, the
-  input `lane_ready[5]` to lane 5's registered job-ready level;
-- one macro output, the line store's memory 1 `B_DOUT[19]`, drives 66.04 fF
-  against the kit's 64 fF at the slow corner;
-- the mutants check, a 'tool:' row (below);
-- global routing ends 9,755 tracks over its adjusted capacity, mostly at the
-  macro channels' mouths, though detailed routing closes with no violations;
-- the codestream syntax, unchecked against the standard (below).
+- the mutants check, a 'tool:' row for A0 and for B0: with no mutant on, the
+  check's own netlist writes each lane's count insert as a part-select that
+  starts below bit 0, which its simulator reads wrongly, so the workload run
+  fails; a one-statement module shows it (run f03). Five planted faults in
+  `tests/cases/faults/` stand in under the sign-off's faults check, and two
+  memory assertions run with every bench run in the four-state simulator;
+- global routing ends 14 tracks over its adjusted capacity at the east mouths
+  of four macro channels, though detailed routing closes with no violations
+  (9,755 in run r14);
+- the codestream syntax and packet grouping have not been checked against the
+  text of ISO/IEC 21122-1, which was not at hand.
 
-The whole sign-off's verdict on r14 is SIGNOFF OPEN: 27 checks passed, and
-mutants, slack and electrical are open on those rows.
+B0's own items: its setup at the slow corner misses by 0.041 ns on lane 2's
+new stall path, where the fetch-hold stage's X1 spare cells drive long wires
+and the stage judged them on the layout tool's own extraction
+(`xsfe_b0:slack`). Its first whole run also failed its frozen and faults
+checks on two faults of its configuration, both mended and run again on the
+same layout (frozen 8 of 8, faults 5 of 5), and its record check, since
+`runs/signoff.csv` has no B0 row until a whole run with
+`SIGNOFF_ARGS_B0=--record`.
 
-The sign-off's mutants check can't serve this design yet: with no mutant on,
-its own mutated netlist fails the workload run, while the same synthesis
-passes, written out by Yosys itself, pass it (run records f01 and f02). The
-item stands in `signoff/pending` with a reason that starts with 'tool:'. Until
-it is mended, five planted faults in `tests/cases/faults/`, one in each of the
-register file, dispatch, the lane, the parser and the ring node, stand in
-under the sign-off's faults check, and the bench must catch each. The
-specification's codestream syntax and packet grouping have not been checked
-against the text of ISO/IEC 21122-1, which was not at hand.
+The sign-off runs the main rules of the kit's DRC deck, with none of their
+markers. Its extra rules are left out (`[decks] extra_rules = false`), as a
+release of over 10,000 cells leaves them out. They were started once on A0's
+closing GDS (run r18) with every time-out twelve times longer, on one core
+beside other work; after 45 minutes they had written no result, and the run
+ended with the session, so no marker of them is known. Density is not
+checked.
 
-The sign-off runs the main rules of the kit's DRC deck. Its extra rules are
-left out (`[decks] extra_rules = false`), as a release of over 10,000 cells
-leaves them out: they ran for over 40 minutes on single cores without ending
-(run r08). Density is not checked.
+Release 1.0 is not declared: A0 and B0 are not signed off, and global routing
+still ends over capacity.
 
 ## Building and testing
 
@@ -96,30 +114,41 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's tests, every bench run in the four-state simulator, the
-sign-off's function checks (lock, design, bench, coverage, mutants, goals and
-the planted faults), the flow at full size through detailed routing and the
-ECO, the sign-off's early run on the placed DEF, the route check (router
-violations and antenna faults against the pending list), the sign-off's slack
-check on the final layout, the project's floorplan and scan check, the scan
-shift and reset simulations of the final netlist, and the equivalence check
-of the final netlist against the RTL. It ends with a count of steps passed and
-failed, and took 43 minutes on this machine (commit 8655612, alongside a whole sign-off run) on this machine.
+It runs the model's tests, every bench run in the four-state simulator with
+the memory assertions bound in, every B0 bench run on the patched copy of the
+RTL and bench, the sign-off's function checks (lock, design, bench, coverage,
+mutants and the planted faults), the flow at full size through detailed
+routing, extraction and the ECO, the sign-off's early run on the placed DEF,
+the route check (router violations and antenna faults against the pending
+list), the sign-off's bench, placement, slack and goals checks on the final
+layout, the project's floorplan and scan check, the scan shift and reset
+simulations of the final netlist, and the equivalence check of the final
+netlist against the RTL. It ends with a count of steps passed and failed, and
+took 36 minutes on this machine (commit `ac9d60f`, alongside a whole sign-off run).
 
-`make signoff` builds the design from a clean checkout to GDS, runs the whole
-sign-off and then the project's own checks of what it does not measure:
-the supply feed points, the route check, the floorplan and spare-cell check,
-insertion delay, the scan shift and reset simulations, the idle power ratio
-and equivalence. Each prints its figure. Its failures are the next work.
+`make signoff` builds both revisions from a clean checkout to GDS, runs the
+whole sign-off on A0 and then the project's own checks of what it does not
+measure (supply feed points, route check, floorplan and spare-cell check,
+insertion delay, scan shift and reset simulations, idle power ratio and
+equivalence), then B0's two ECO stages, B0's whole sign-off
+(`signoff/xsfe_b0.toml`), B0's equivalence, floorplan, insertion, scan,
+reset and idle power checks, the comparison of every layer below Metal1 of
+the two revisions' GDS, and the hand-off views of both (`build/handoff/A0`
+and `build/handoff/B0`, described in the integration notes). Each prints its
+figure. Its failures are the next work. `SIGNOFF_ARGS=--record` has A0's
+sign-off write its figures to `runs/signoff.csv`.
 
 Other targets: `make synth`, `place`, `cts`, `route`, `eco`, `gds`,
 `picture`, `early`, `slack`, `check-floorplan`, `check-route`,
 `check-insertion`, `check-sources`, `scan-check`, `reset-check`,
-`idle-power`, `equivalence`, `sim`, `function` and `cases` (writes the bench's
-cases again from the model). Each layout stage saves a database and is redone
-only when the content of its inputs changes. `build/` holds all output and is
-never committed. The flow runs on six threads (`THREADS`), the count that the
-recorded runs used, so that a rerun repeats them.
+`idle-power`, `equivalence`, `sim`, `function`, `cases` (writes the bench's
+cases again from the model), `b0-sources`, `b0-sim`, `b0-eco`,
+`b0-equivalence`, `b0-signoff-run`, `xor-below-metal1`, `handoff-A0`,
+`handoff-B0` and `pin-table` (writes the integration notes' pin tables from
+a routed DEF). Each layout stage saves a database and is redone only when
+the content of its inputs changes. `build/` holds all output and is never
+committed. The flow runs on six threads by default (`THREADS`); each run's
+record gives the count that it used.
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off, and the synthesis, layout, simulation and equivalence tools named in
