@@ -85,17 +85,16 @@ clock to the block's clock pin, not to those registers. The Liberty models
 carry the insertion delay from each clock pin as clock tree paths, which the
 chip's clock tree can take into account.
 
-The figures below are those of run r14 and will change with the closure
-runs. They are the models' clock tree paths for a rising edge at the smallest
-input transition.
+The figures below are those of A0's run r18, the models' clock tree paths for
+a rising edge at the smallest input transition. B0 has the same tree.
 
 ============  ======  =============  ===========
 clock         corner  earliest (ns)  latest (ns)
 ============  ======  =============  ===========
-``clk_core``  slow    1.878          2.850
-``clk_core``  fast    0.854          1.304
-``clk_ring``  slow    0.565          0.568
-``clk_ring``  fast    0.286          0.289
+``clk_core``  slow    1.585          2.451
+``clk_core``  fast    0.693          1.060
+``clk_ring``  slow    0.255          0.260
+``clk_ring``  fast    0.119          0.124
 ============  ======  =============  ===========
 
 At the slow corner the insertion check of run r18 gives 2.637 ns at most to
@@ -223,7 +222,7 @@ model, its constraints and its parasitics always belong to one corner. The
 constraints of each corner differ only in the reference pin of the port
 delays, a port register whose clock arrival is nearest the mean at that
 corner. Read with all their lines, they give the block's worst slack within
-1 ps of the sign-off's (run r14: setup -0.0187 ns against -0.0193 ns in
+1 ps of the sign-off's (run r18: setup +0.0716 ns against +0.0720 ns in
 ``func`` at the slow corner).
 
 The models and the constraints of ``shift`` hold ``scan_mode`` at 1 and time
@@ -260,11 +259,13 @@ Not checked
 The following was not done or not checked, and chip integration should
 allow for it.
 
-* B0's views have not been built, since its layout and its sign-off run do
-  not exist yet, and the two revisions' GDS have not been compared.
-* A0 is not signed off. Run r14 misses setup by 0.019 ns on one lane input
-  and exceeds one SRAM output's load limit, both in the sign-off's pending
-  list, and its views carry those misses.
+* Neither revision is signed off. A0's sign-off (run r18) leaves only the
+  mutants check open, on a fault of the check. B0's misses setup by 0.041 ns
+  at the slow corner on one lane's new stall path, and its views carry that
+  miss. Both revisions' views were built by the same run, and their layers
+  below Metal1 compare equal.
+* The kit's extra DRC rules gave no result on either revision, and density
+  is not checked.
 * No chip-level run has used the abstract or the timing models, so neither
   has been compared with flat timing of the block inside a chip.
 * The layout tool leaves path exceptions with ``-through`` or ``-to`` out of
