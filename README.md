@@ -102,7 +102,7 @@ markers. Its extra rules are left out (`[decks] extra_rules = false`), as a
 release of over 10,000 cells leaves them out. They were started once on A0's
 closing GDS (run r18) with every time-out twelve times longer, on one core
 beside other work; after 45 minutes they had written no result, and the run
-ended with the session, so no marker of them is known. Density is not
+was stopped unfinished, so no marker of them is known. Density is not
 checked.
 
 Release 1.0 is not declared: A0 and B0 are not signed off, and global routing
