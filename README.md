@@ -24,10 +24,12 @@ recorded (all below). The RTL is frozen (see the specification, RTL freeze).
 ## Targets and results
 
 Figures come from the runs in `runs/`, each named in the table. A0's are
-those of its closing run r18 (commit `836d8cb`, whose RTL, constraints, flow
-and sign-off configuration are this tree's but for the floorplan check's
-handling of the grid's stack patches, commit `ac9d60f`); B0's come from the
-same `make signoff` run, on B0's layout made from r18's.
+those of its closing run r18 (commit `836d8cb`, whose RTL, constraints and
+flow are this tree's); B0's come from the same `make signoff` run, on B0's
+layout made from r18's. Since then the floorplan check takes the grid's stack
+patches (commit `ac9d60f`), and B0's frozen table and planted faults were
+mended (commits `9f67404` and `d204af3`), each check run again on r18's
+layouts as its record says.
 
 | target | limit | A0 (r18) | B0 (r18) |
 | --- | --- | --- | --- |
@@ -39,7 +41,7 @@ same `make signoff` run, on B0's layout made from r18's.
 | setup, slow corner, sign-off | no negative slack, +0.05 ns for B0 | func +0.072, shift +0.176 ns (typical and fast +1.687 and +2.269, +2.483 and +3.705) | func -0.041 ns on 4 endpoints (pending), shift +0.176 ns |
 | hold, every mode and corner, sign-off | no negative slack | +0.106 ns at the fast corner | +0.106 ns |
 | slew, capacitance and fanout | the kit's and the constraints' limits | every item passes | every item passes |
-| global route overflow | none | 14 tracks over on 14 edges after repair (pending) | same routes but B0's own |
+| global route overflow | none | 14 tracks over on 14 edges after repair (pending) | not measured: A0's routes with 141 nets routed again |
 | router violations, antenna faults | none | 0 and 0 | 0 and 0, 141 nets rerouted |
 | DRC (main rules of the kit's deck), LVS | clean | 0 markers, clean (extra rules below) | 0 markers, clean |
 | layers below Metal1, A0 against B0 | equal | n/a | equal on all 5 drawn layers below Metal1 (Activ, GatPoly, Cont, pSD, NWell) |
