@@ -107,7 +107,8 @@ pass. The project's own checks of B0: equivalence with the patched RTL passes (5
 (on the stages' own extraction, nominal), scan shift 17 of 17 on A0's chains, reset 0 of 18 unknown, idle power 8.40% of sustained (A0: 8.40%). The
 layer check of the two GDS files passes: every layer below Metal1 that either holds (Activ, GatPoly, Cont, pSD,
 NWell) is equal, flattened, in 178 s. The
-floorplan check failed only its ``layers`` item, as A0's did, before the check was mended.
+floorplan check failed only its ``layers`` item, as A0's did, before the check was mended; run again on B0's
+final DEF it passes every item (spares 2.19%, 6 kinds, 8 of 8 lanes, 294 spare flops on shared leaves).
 
 The kit's extra DRC rules
 -------------------------
