@@ -467,8 +467,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at the lane change that run r11 took into layout, which
-shortened the lanes' count, data and fetch paths. Its synthesis gives 96,401
-cells (15,110 registers). With the scan flops swapped in, cells take 1.764 mm2
+shortened the lanes' count, data and fetch paths. Its synthesis gave 96,401
+cells (15,110 registers), and 96,799 under the constraints that time scan enable
+in shift (run r15), which the floorplan check holds at 62.17% of the fixed
+outline. With the scan flops swapped in, cells take 1.764 mm2
 and the macros 1.348 mm2, so 62% utilization at 1.5:1 gives a core of
 1829.28 um by 2744.28 um, inside a die with margins of 10.08 um in x and
 11.34 um in y. This outline stays fixed. An RTL change from here on needs a
