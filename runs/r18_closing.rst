@@ -115,5 +115,5 @@ The kit's extra DRC rules
 
 The sign-off's DRC was run once more on r18's A0 GDS with the extra rules on and every time-out twelve times
 longer (``patience = 12`` in a copy of ``signoff/xsfe.toml`` with ``extra_rules = true``; ``signoff run -j 1
---only drc``), on one core beside the runs above. The main rules' part had finished; the extra rules ran for 45
+--only drc``), on one core beside the runs above. The main rules' part had finished; the extra rules ran for 75
 minutes without writing a result, and the run was stopped unfinished. No marker of the extra rules is known.

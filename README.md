@@ -103,7 +103,7 @@ The sign-off runs the main rules of the kit's DRC deck, with none of their
 markers. Its extra rules are left out (`[decks] extra_rules = false`), as a
 release of over 10,000 cells leaves them out. They were started once on A0's
 closing GDS (run r18) with every time-out twelve times longer, on one core
-beside other work; after 45 minutes they had written no result, and the run
+beside other work; after 75 minutes they had written no result, and the run
 was stopped unfinished, so no marker of them is known. Density is not
 checked.
 
