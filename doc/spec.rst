@@ -624,11 +624,11 @@ r18 they take these:
 ==========  ==============================================  ==============================
 change      logic                                           spare cells
 ==========  ==============================================  ==============================
-fetch hold  each lane: a NOR2 of ``skid_valid`` and         8 NOR2, 9 inverters (17)
-            ``end_of_subpacket``, an inverter beside it
-            that drives ``fetch_stall``, and a second
-            inverter where stall loads take the inverted
-            level
+fetch hold  each lane: a NAND2 of the inverted outputs of      (figures of the closing run)
+            the skid register and the flag register,
+            one for each group of stall loads, beside
+            them, and an inverter where a group's loads
+            take the inverted level
 HOLD        NOR2 and NAND2 tree of the 8 flags into         2 scan flops, 5 NOR2, 3 NAND2,
             ``lane_held``, the HOLD register with its       1 AND-OR-invert, 1 MUX2,
             clear and keep logic, a MUX2 onto bit 7 of the  14 inverters (26)
@@ -644,6 +644,19 @@ reaches any register other than the lane's output and skid registers,
 its root, so that its A0 buffers stay with it. The A0 net is renamed
 ``skid_valid``, and the new net takes the name ``fetch_stall``. The
 equivalence check of the B0 netlist against the patched RTL proves the split.
+
+The new stall is the NAND2 of the skid and flag registers' inverted outputs
+(``Q_N``), which A0 leaves unconnected, so neither register's A0 net takes a
+new load. The moved loads of a lane lie up to 300 um apart, so loads within
+120 um of each other form a group, and each group gets its own spare NAND2,
+the free one nearest the group's centre, which drives only that group's wire.
+A first version (run r18) used one NOR2 and one inverter beside the skid
+register for all of a lane's loads and hung the NOR2 on the flag's own net:
+the flag's X1 register then drove 139 fF and the inverter 124 fF, and lane 2
+missed setup by 0.041 ns at the sign-off. Each stage is now timed on the
+sign-off's extractor with the corners' capacitance scale
+(``flow/b0_report.tcl``), as the A0 ECO is, where the layout tool's own
+extraction had read that path 0.266 ns better.
 
 The HOLD stage places each spare gate at the median of its inputs and the
 register that it leads to, and repeats longer wires with spare inverters, at

@@ -24,10 +24,22 @@ $(B0)/fetch_hold.odb $(B0)/final.odb:
 	A0_DATABASE=$(BUILD)/final.odb B0_DIR=$(B0) $(LAYOUT) $(STAGE_SCRIPT) 2>&1 \
 	    | tee $(B0)/logs/$(basename $(notdir $(STAGE_SCRIPT))).log
 
-$(B0)/final.def $(B0)/final.v $(B0)/final.spef: $(B0)/final.odb
+$(B0)/fetch_hold.def: $(B0)/fetch_hold.odb
+$(B0)/final.def $(B0)/final.v: $(B0)/final.odb
+$(B0)/fetch_hold.def $(B0)/final.def $(B0)/final.v:
 	@test -f $@
 
-b0-eco: $(B0)/final.odb $(B0)/final.def $(B0)/final.v $(B0)/final.spef
+# each stage's wires as the sign-off's extractor reads them, and the stage's timing on them at each corner
+$(B0)/fetch_hold.spef $(B0)/final.spef: $(B0)/%.spef: $(B0)/%.def flow/extract.tcl flow/settings.tcl
+	EXTRACT_DIR=$(B0) EXTRACT_STAGE=$* openroad -no_splash -threads $(THREADS) -exit flow/extract.tcl 2>&1 \
+	    | tee $(B0)/logs/extract_$*.log
+$(B0)/%_slow.spef $(B0)/%_fast.spef: $(B0)/%.spef
+	@test -f $@
+$(B0)/reports/%_timing.txt: flow/b0_report.tcl flow/timing_summary.tcl $(B0)/%.odb $(B0)/%_slow.spef $(B0)/%_fast.spef
+	B0_DIR=$(B0) B0_STAGE=$* $(LAYOUT) flow/b0_report.tcl 2>&1 | tee $(B0)/logs/report_$*.log
+
+b0-eco: $(B0)/final.odb $(B0)/final.def $(B0)/final.v $(B0)/final.spef $(B0)/reports/fetch_hold_timing.txt \
+	$(B0)/reports/final_timing.txt
 
 # the B0 netlist against the patched RTL
 b0-equivalence: $(B0)/final.v $(B0)/rtl/patched
@@ -65,8 +77,8 @@ b0-check-floorplan: $(B0)/final.def $(BUILD)/scan.def
 	FLOORPLAN_DEF=$(BUILD)/scan.def PLACED_DEF=$(B0)/final.def openroad -no_splash -threads $(THREADS) \
 	    -exit scripts/check_floorplan.tcl 2>&1 | tee $(B0)/logs/check_floorplan.log
 
-b0-check-insertion: $(B0)/final.def $(B0)/final.spef
-	INSERTION_DEF=$(B0)/final.def INSERTION_SPEF=$(B0)/final.spef openroad -no_splash -threads $(THREADS) \
+b0-check-insertion: $(B0)/final.def $(B0)/final_slow.spef
+	INSERTION_DEF=$(B0)/final.def INSERTION_SPEF=$(B0)/final_slow.spef openroad -no_splash -threads $(THREADS) \
 	    -exit scripts/insertion_delay.tcl 2>&1 | tee $(B0)/logs/insertion_delay.log
 
 b0-idle-power: b0-sources $(B0)/final.v $(B0)/final.spef

@@ -267,24 +267,11 @@ proc finish_stage {name} {
     write_def $::b0_dir/$name.def
     write_verilog $::b0_dir/$name.v
 
-    define_process_corner -ext_model_index 0 rules
-    extract_parasitics -ext_model_file $::extraction_rules
-    write_spef $::b0_dir/$name.spef
-    read_spef $::b0_dir/$name.spef
-    source flow/timing_summary.tcl
-    timing_summary $::b0_dir/reports/${name}_timing.txt [list "antenna violations $antennas"]
-
-    # the worst paths through each spare that the stage wired
-    set report $::b0_dir/reports/${name}_spares.txt
-    file delete $report
+    # the spares that the stage wired, for its timing report on the sign-off's extraction (flow/b0_report.tcl)
+    set file [open $::b0_dir/reports/${name}_spares_used.txt w]
+    puts $file "antenna violations $antennas"
     foreach inst $::spares_used {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-                report_checks -through $pin -path_delay max -format end -digits 3 >> $report
-                report_checks -through $pin -path_delay min -format end -digits 3 >> $report
-            }
-        }
+        puts $file [$inst getName]
     }
+    close $file
 }
-

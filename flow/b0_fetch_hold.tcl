@@ -96,7 +96,55 @@ proc stall_loads {net inverted lane_prefix} {
     list [lsort -unique $kinds] $moves
 }
 
-# each lane: fetch_stall = skid_valid or end_of_subpacket, from the spares beside the skid register
+# the unused inverted output of a register, on a new net
+proc inverted_output {register name} {
+    set pin [$register findITerm Q_N]
+    if {$pin eq "NULL"} {
+        error "b0: [$register getName] has no inverted output"
+    }
+    if {[$pin getNet] ne "NULL"} {
+        return [$pin getNet]
+    }
+    set net [new_net $name]
+    rewire $pin $net
+    return $net
+}
+
+# loads within this reach of a group's first load share one spare gate; a group further away gets its own, so
+# that no X1 spare drives a wire across the lane
+set group_reach 120.0
+
+proc load_groups {moves} {
+    set groups {}
+    foreach move [lsort -real -index 2 [lmap move $moves {
+            list {*}$move [lindex [location [[lindex $move 0] getInst]] 1]}]] {
+        set point [location [[lindex $move 0] getInst]]
+        set joined 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            if {[distance [lindex $groups $index 0] $point] <= $::group_reach} {
+                lset groups $index 1 [concat [lindex $groups $index 1] [list [lrange $move 0 1]]]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list $point [list [lrange $move 0 1]]]
+        }
+    }
+    return $groups
+}
+
+proc centre {iterms} {
+    set points [lmap iterm $iterms {location [$iterm getInst]}]
+    set count [llength $points]
+    list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}]
+}
+
+# each lane: fetch_stall = skid_valid or end_of_subpacket, as a NAND2 of the two registers' inverted outputs,
+# which A0 leaves unused, so that neither register's own net takes a new load. The stall's loads that lie apart
+# get a NAND2 each, placed among them, so that each spare drives only its own loads' wire; loads that take the
+# inverted stall get an inverter from their group's gate.
 set stall_nets {}
 foreach net [$block getNets] {
     if {[string match *.$spare_stall_net [$net getName]]} {
@@ -110,40 +158,49 @@ if {[llength $stall_nets] != $lanes} {
 foreach skid $stall_nets {
     set lane_prefix [string range [$skid getName] 0 end-[string length $spare_stall_net]]
     set flag [find_net ${lane_prefix}end_of_subpacket]
-    set driver [$skid getFirstOutput]
-    if {[[$driver getMTerm] getName] ne "Q"} {
-        error "b0: [$skid getName] is not driven by a register"
+    foreach net [list $skid $flag] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Q"} {
+            error "b0: [$net getName] is not driven by a register's Q"
+        }
     }
+    set skid_register [[$skid getFirstOutput] getInst]
+    set flag_register [[$flag getFirstOutput] getInst]
+    set skid_low [inverted_output $skid_register ${lane_prefix}skid_valid_n]
+    set flag_low [inverted_output $flag_register ${lane_prefix}end_of_subpacket_n]
 
     lassign [stall_loads $skid 0 $lane_prefix] kinds moves
     if {![llength $moves]} {
         error "b0: no stall load found on [$skid getName]"
     }
-    # the NOR2's slow rise drives only the inverter beside it, which drives the stall's loads; loads that take
-    # the inverted stall get a second inverter
-    set point [location [$driver getInst]]
-    set gate [take_spare sg13g2_nor2_1 $point "the fetch stall of $lane_prefix"]
-    set stall_low [spare_gate $gate ${lane_prefix}fetch_stall_low [list A $skid B $flag]]
-    set gate [take_spare sg13g2_inv_1 $point "the fetch stall of $lane_prefix"]
-    set stall [spare_gate $gate ${lane_prefix}fetch_stall_b0 [list A $stall_low]]
-    set stall_n ""
-    foreach move $moves {
-        lassign $move iterm inverted
-        if {!$inverted} {
-            rewire $iterm $stall
-            continue
+    set groups [load_groups $moves]
+    set stall_names {}
+    set group_number 0
+    foreach group $groups {
+        incr group_number
+        set members [lindex $group 1]
+        set point [centre [lmap member $members {lindex $member 0}]]
+        set name ${lane_prefix}fetch_stall_b0_$group_number
+        set gate [take_spare sg13g2_nand2_1 $point "the fetch stall of $lane_prefix, [llength $members] loads"]
+        set stall [spare_gate $gate $name [list A $skid_low B $flag_low]]
+        lappend stall_names $stall
+        set inverted_members [lsearch -all -inline -index 1 $members 1]
+        if {[llength $inverted_members]} {
+            set gate [take_spare sg13g2_inv_1 [centre [lmap member $inverted_members {lindex $member 0}]] \
+                "the inverted fetch stall of $lane_prefix"]
+            set stall_n [spare_gate $gate ${name}_n [list A $stall]]
         }
-        if {$stall_n eq ""} {
-            set gate [take_spare sg13g2_inv_1 $point "the fetch stall of $lane_prefix"]
-            set stall_n [spare_gate $gate ${lane_prefix}fetch_stall_n [list A $stall]]
+        foreach member $members {
+            lassign $member iterm inverted
+            rewire $iterm [expr {$inverted ? $stall_n : $stall}]
         }
-        rewire $iterm $stall_n
     }
-    puts "b0: [string trimright $lane_prefix .] moves [llength $moves] stall loads, keeps the skid loads"
+    puts "b0: [string trimright $lane_prefix .] moves [llength $moves] stall loads in [llength $groups]\
+        groups, keeps the skid loads"
 
-    # the A0 net keeps the register's own name, and the new stall takes the kept name
+    # the A0 net keeps the register's own name, and the first group's stall takes the kept name
     $skid rename ${lane_prefix}skid_valid
-    $stall rename ${lane_prefix}fetch_stall
+    [lindex $stall_names 0] rename ${lane_prefix}fetch_stall
 }
 
 spare_report

@@ -1,5 +1,9 @@
 source flow/settings.tcl
 set stage $::env(EXTRACT_STAGE)
+# another layout's folder, such as the B0 stepping's
+if {[info exists ::env(EXTRACT_DIR)]} {
+    set build_dir $::env(EXTRACT_DIR)
+}
 
 # the sign-off's extractor, run from the DEF with the kit's rules and the technology's cut resistances: the
 # layout tool's own extraction read the routed layout of run r16 0.28 ns faster at the slow corner than the
