@@ -109,7 +109,14 @@ foreach macro $macros {
 }
 
 # each channel cell stands at its macro pin, in the nearest row with room within reach, and stays there through
-# global placement, because the read data has no time for a wire along the channel
+# global placement, because the read data has no time for a wire along the channel. The cells of the west half
+# of the pin edge are laid from west to east, those of the east half from east to west, so that none is pushed
+# past the macro's east end into the channel's mouth, where the nets that leave the channel turn (run r19: 112
+# cells stood up to 36 um east of the column).
+proc snap {x origin site direction} {
+    set steps [expr {($x - $origin) / double($site)}]
+    expr {$origin + int($direction > 0 ? ceil($steps) : floor($steps)) * $site}
+}
 foreach macro [dict keys $served] {
     set box [$macro getBBox]
     set pins_on_top [expr {[$macro getOrient] eq "MX"}]
@@ -123,30 +130,55 @@ foreach macro [dict keys $served] {
         }
     }
     set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
-    set cursors [lmap row $rows {[$row getBBox] xMin}]
-    foreach entry [lsort -integer -index 0 [dict get $served $macro]] {
-        lassign $entry pin_x cell
-        set width [[$cell getMaster] getWidth]
-        set site [[[lindex $rows 0] getSite] getWidth]
-        set wanted [expr {$pin_x - $width / 2}]
-        set chosen -1
-        for {set index 0} {$index < [llength $rows]} {incr index} {
-            set row_box [[lindex $rows $index] getBBox]
-            set x [expr {max($wanted, [lindex $cursors $index])}]
-            set x [expr {[$row_box xMin] + (($x - [$row_box xMin] + $site - 1) / $site) * $site}]
-            if {$x - $wanted <= $reach && $x + $width <= [$row_box xMax]} {
-                set chosen $index
-                break
+    set site [[[lindex $rows 0] getSite] getWidth]
+    # the free span of each row: cells from the west take its west end, cells from the east its east end
+    set west_cursors [lmap row $rows {[$row getBBox] xMin}]
+    set east_cursors [lmap row $rows {
+        snap [expr {min([[$row getBBox] xMax], [$box xMax])}] [[$row getBBox] xMin] $site -1}]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    set entries [lsort -integer -index 0 [dict get $served $macro]]
+    set west_entries {}
+    set east_entries {}
+    foreach entry $entries {
+        if {[lindex $entry 0] <= $middle} {
+            lappend west_entries $entry
+        } else {
+            set east_entries [linsert $east_entries 0 $entry]
+        }
+    }
+    foreach direction {1 -1} group [list $west_entries $east_entries] {
+        foreach entry $group {
+            lassign $entry pin_x cell
+            set width [[$cell getMaster] getWidth]
+            set wanted [expr {$pin_x - $width / 2}]
+            set chosen -1
+            for {set index 0} {$index < [llength $rows]} {incr index} {
+                set row_box [[lindex $rows $index] getBBox]
+                set west [lindex $west_cursors $index]
+                set east [lindex $east_cursors $index]
+                if {$direction > 0} {
+                    set x [snap [expr {max($wanted, $west)}] [$row_box xMin] $site 1]
+                } else {
+                    set x [snap [expr {min($wanted, $east - $width)}] [$row_box xMin] $site -1]
+                }
+                if {abs($x - $wanted) <= $reach && $x >= $west && $x + $width <= $east} {
+                    set chosen $index
+                    break
+                }
+            }
+            if {$chosen < 0} {
+                error "global placement: no room in the channel for [$cell getName]"
+            }
+            set row [lindex $rows $chosen]
+            $cell setOrient [$row getOrient]
+            $cell setLocation $x [[$row getBBox] yMin]
+            $cell setPlacementStatus FIRM
+            if {$direction > 0} {
+                lset west_cursors $chosen [expr {$x + $width}]
+            } else {
+                lset east_cursors $chosen $x
             }
         }
-        if {$chosen < 0} {
-            error "global placement: no room in the channel for [$cell getName]"
-        }
-        set row [lindex $rows $chosen]
-        $cell setOrient [$row getOrient]
-        $cell setLocation $x [[$row getBBox] yMin]
-        $cell setPlacementStatus FIRM
-        lset cursors $chosen [expr {$x + $width}]
     }
 }
 

@@ -127,12 +127,13 @@ set macro_leaf_delay 0.3
 set macro_tap_tolerance 0.05
 
 # global routing
-# Metal2 carries the pin access, so it keeps half its tracks: the routed layout of run r15 used 23% of them, pin
-# access included. Metal3 and Metal5 are all that leaves a macro channel at its mouths, and the upper layers give
-# a little for the grid's vias. Metal4 carries no pin access, and the router counts the grid's stacks on it as
-# obstructions, so it gives least. The vertical tracks beside the column's east edge ended 533 over with 0.65
-# and 0.15 on Metal2 and Metal4 (run r15).
-set layer_adjustments {Metal2 0.50 Metal3 0.3 Metal4 0.10 Metal5 0.15}
+# Metal2 carries the pin access: in the routed layout of run r20 (x4) segments under 3 um took 6% of its tracks
+# over the die and 8% in the band east of the column, where Metal2 was busiest (33%), so it keeps 40% of its
+# tracks; at 50% the band's vertical edges ended 4 tracks over. Metal3 and Metal5 are all that leaves a macro
+# channel at its mouths, and the upper layers give a little for the grid's vias. Metal4 carries no pin access, and
+# the router counts the grid's stacks on it as obstructions, so it gives least. The vertical tracks beside the
+# column's east edge ended 533 over with 0.65 and 0.15 on Metal2 and Metal4 (run r15).
+set layer_adjustments {Metal2 0.40 Metal3 0.3 Metal4 0.10 Metal5 0.15}
 set congestion_iterations 50
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
