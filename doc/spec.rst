@@ -432,7 +432,10 @@ of them, the ring chain's within the bound of a crossing, which is tighter than
 the shift budget, so no exception is needed. Scan enable and the synchronized core reset each reach about 15,000
 pins, and each gets a buffer tree planned by place before the repairs: groups
 of at most eight sinks by place, a buffer at each group's centre, four levels
-up to the driver.
+up to the driver, and a repeater every 400 um on each connection longer than
+that. The repairs leave these trees as planned: left free, they rebuffered the
+trees' nets into chains of up to 55 cells across the die, and the raw core
+reset reached its furthest flop in 6.7 ns in ``shift`` (run r21).
 
 Each domain has an active-low reset, asserted asynchronously and released
 through a two-stage ``reset_sync``. What a reset of one domain alone does is

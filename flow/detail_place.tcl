@@ -23,7 +23,20 @@ foreach net $control_nets {
     incr tree
     lassign [build_fanout_tree $net $control_leaf_buffer $control_branch_buffer $tree_leaf_size control_tree_$tree] \
         sinks buffers levels
-    puts "control tree on [$net getName]: $sinks sinks, $buffers buffers in $levels levels"
+    set repeaters 0
+    foreach tree_net [tree_nets $net] {
+        incr repeaters [repeat_tree_net $tree_net $control_repeater $control_repeat_span control_repeater]
+    }
+    # the repairs leave the tree as planned: free, repair_design rebuffered its nets into chains that wander over
+    # the die (run r21: the core reset reached its furthest flop through 55 cells in 6.7 ns)
+    foreach tree_net [tree_nets $net] {
+        $tree_net setDoNotTouch 1
+        set driver [$tree_net getFirstOutput]
+        if {$driver ne "NULL" && [string match control_* [[$driver getInst] getName]]} {
+            [$driver getInst] setDoNotTouch 1
+        }
+    }
+    puts "control tree on [$net getName]: $sinks sinks, $buffers buffers in $levels levels, $repeaters repeaters"
 }
 detailed_placement
 

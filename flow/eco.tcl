@@ -56,25 +56,32 @@ foreach net [$block getNets] {
         }
     }
     if {$design_registers > 0} {
-        lappend shared_leaves [list $net {*}[lrange [$driver getAvgXY] 1 2]]
+        lappend shared_leaves [list $net {*}[lrange [$driver getAvgXY] 1 2] [expr {$design_registers + [llength $spares]}]]
     } else {
         lappend stray_spares {*}$spares
     }
 }
+# the nearest leaf with room under the kit's fanout limit (run r21 put two spares on a leaf of eight registers)
 foreach clock_pin $stray_spares {
     lassign [$clock_pin getAvgXY] found x y
     set nearest ""
-    foreach entry $shared_leaves {
-        lassign $entry net leaf_x leaf_y
+    for {set index 0} {$index < [llength $shared_leaves]} {incr index} {
+        lassign [lindex $shared_leaves $index] net leaf_x leaf_y loads
+        if {$loads >= $tree_leaf_size} continue
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $net
+            set nearest $index
             set nearest_distance $distance
         }
     }
-    puts "spare [[$clock_pin getInst] getName] moves to [$nearest getName]"
+    if {$nearest eq ""} {
+        error "eco: no clock leaf has room for [[$clock_pin getInst] getName]"
+    }
+    set net [lindex $shared_leaves $nearest 0]
+    lset shared_leaves $nearest 3 [expr {[lindex $shared_leaves $nearest 3] + 1}]
+    puts "spare [[$clock_pin getInst] getName] moves to [$net getName]"
     $clock_pin disconnect
-    $clock_pin connect $nearest
+    $clock_pin connect $net
 }
 
 repair_design

@@ -90,6 +90,9 @@ set place_density 0.70
 set control_tree_min_sinks 64
 set control_leaf_buffer sg13g2_buf_4
 set control_branch_buffer sg13g2_buf_8
+# a repeater on each tree connection longer than this, in um
+set control_repeater sg13g2_buf_8
+set control_repeat_span 400.0
 
 # spares
 set spare_share 0.025
