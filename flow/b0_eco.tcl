@@ -190,14 +190,26 @@ proc touch {net} {
     }
 }
 
-# move one pin to another net; the spares are kept from the repairs by dont_touch, which also bars this
+# move one pin to another net; the spares, and the control trees' cells and nets, are kept from the repairs by
+# dont_touch, which also bars this, so it is lifted for the move and set again
 proc rewire {iterm net} {
     set cell [$iterm getInst]
     set kept [$cell isDoNotTouch]
     $cell setDoNotTouch 0
-    touch [$iterm getNet]
+    set old [$iterm getNet]
+    touch $old
+    set old_kept [expr {$old ne "NULL" && [$old isDoNotTouch]}]
+    if {$old_kept} {
+        $old setDoNotTouch 0
+    }
     $iterm disconnect
+    if {$old_kept} {
+        $old setDoNotTouch 1
+    }
+    set net_kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $net_kept
     touch $net
     $cell setDoNotTouch $kept
 }
