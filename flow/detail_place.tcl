@@ -21,8 +21,10 @@ foreach net [$block getNets] {
 set tree 0
 foreach net $control_nets {
     incr tree
-    lassign [build_fanout_tree $net $control_leaf_buffer $control_branch_buffer $tree_leaf_size control_tree_$tree] \
-        sinks buffers levels
+    # a reset leaf keeps one load free, so that a spare flop of a metal-only change can take the reset beside it
+    set leaf_size [expr {$net eq [lindex $control_nets 0] ? $tree_leaf_size : $tree_leaf_size - 1}]
+    lassign [build_fanout_tree $net $control_leaf_buffer $control_branch_buffer $tree_leaf_size control_tree_$tree \
+        $leaf_size] sinks buffers levels
     set repeaters 0
     foreach tree_net [tree_nets $net] {
         incr repeaters [repeat_tree_net $tree_net $control_repeater $control_repeat_span control_repeater]

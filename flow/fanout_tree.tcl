@@ -16,7 +16,10 @@ proc split_by_place {items size} {
 
 # a tree of buffers, built by place from the sinks up: each group of sinks gets a buffer at its centre, and the
 # buffers are grouped the same way until the driver's own net holds at most size loads
-proc build_fanout_tree {net leaf_master branch_master size prefix} {
+proc build_fanout_tree {net leaf_master branch_master size prefix {leaf_size ""}} {
+    if {$leaf_size eq ""} {
+        set leaf_size $size
+    }
     set block [ord::get_db_block]
     set database [ord::get_db]
     set items {}
@@ -35,7 +38,7 @@ proc build_fanout_tree {net leaf_master branch_master size prefix} {
     while {[llength $items] > $size} {
         set master [$database findMaster [expr {$level == 0 ? $leaf_master : $branch_master}]]
         set next {}
-        foreach group [split_by_place $items $size] {
+        foreach group [split_by_place $items [expr {$level == 0 ? $leaf_size : $size}]] {
             set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
             incr buffers
