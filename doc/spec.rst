@@ -669,8 +669,10 @@ free spare flop on its clock (the crossbar's for ``lane_held``, the register
 file's free-running one for HOLD) whose furthest end, weighted, is nearest.
 The clear counts twice there, because it starts from the ring's held address
 and passes the register file's decode, which leaves it about half of the
-period. A flag whose register already drives the kit's limit of 8 loads is
-taken from an A0 copy of it behind a buffer or inverter.
+period. Each flag is taken from its register's inverted output, which the
+fetch hold's NAND2s already use and whose paths keep more slack than the A0
+paths on the flag's own net (run r20: B0 at +0.029 ns with the tree on the
+flag's own net, +0.164 ns on the inverted output).
 
 Internal interfaces
 -------------------

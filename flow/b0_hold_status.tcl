@@ -60,12 +60,20 @@ proc carry {net destination name} {
     return $net
 }
 
-# the lanes' flags; a flag whose register is at the fanout limit is taken from a copy behind the A0 buffers
+# the lanes' flags, each from its register's inverted output, which feeds only the fetch hold's NAND2s, whose
+# paths keep more slack than the A0 paths on the flag's own net (run r20: a first hop of 400 um on the flag's own
+# net left B0 at +0.029 ns, and +0.164 ns from the inverted output); a net at the fanout limit is taken from a copy
+# behind the A0 buffers
 set flags {}
 foreach net [$block getNets] {
     if {[string match *.u_lane.end_of_subpacket [$net getName]]} {
-        set copy [tap $net]
-        lappend flags [list {*}$copy [driver_location [lindex $copy 0]] 0.0]
+        set register [[$net getFirstOutput] getInst]
+        set inverted_flag [[$register findITerm Q_N] getNet]
+        if {$inverted_flag eq "NULL"} {
+            error "b0: the fetch hold left [$register getName]'s inverted output unconnected"
+        }
+        lassign [tap $inverted_flag] copy copy_inverted
+        lappend flags [list $copy [expr {!$copy_inverted}] [driver_location $copy] 0.0]
     }
 }
 if {[llength $flags] != [llength [get_ports lane_valid*]]} {
