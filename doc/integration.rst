@@ -24,7 +24,7 @@ Each row below is one port or bus, or one lane's ports. A position is taken
 along the edge from the die's south-west corner, in y on the west and east
 edges and in x on the south edge, at the pin's centre. Within a row the bits
 are not in index order, so the exact place of each pin is taken from the LEF
-abstract. The table is generated from the routed DEF of run r18 by
+abstract. The table is generated from the routed DEF of run r25 by
 ``make pin-table``.
 
 .. begin generated pin table, written by scripts/pin_table.py from the routed DEF
@@ -85,22 +85,22 @@ clock to the block's clock pin, not to those registers. The Liberty models
 carry the insertion delay from each clock pin as clock tree paths, which the
 chip's clock tree can take into account.
 
-The figures below are those of A0's run r18, the models' clock tree paths for
+The figures below are those of A0's run r25, the models' clock tree paths for
 a rising edge at the smallest input transition. B0 has the same tree.
 
 ============  ======  =============  ===========
 clock         corner  earliest (ns)  latest (ns)
 ============  ======  =============  ===========
-``clk_core``  slow    1.585          2.451
-``clk_core``  fast    0.693          1.060
-``clk_ring``  slow    0.255          0.260
-``clk_ring``  fast    0.119          0.124
+``clk_core``  slow    1.519          2.215
+``clk_core``  fast    0.674          0.999
+``clk_ring``  slow    0.254          0.258
+``clk_ring``  fast    0.121          0.124
 ============  ======  =============  ===========
 
-At the slow corner the insertion check of run r18 gives 2.637 ns at most to
+At the slow corner the insertion check of run r25 gives 2.382 ns at most to
 any sink (the specification's limit is 3.0 ns). The 1,415 port registers of
-``clk_core`` have a mean arrival of 2.249 ns and lie within 0.088 ns of it,
-and the 39 of ``clk_ring`` a mean of 0.385 ns. The macro branch runs 0.406 ns
+``clk_core`` have a mean arrival of 2.113 ns and lie within 0.089 ns of it,
+and the 39 of ``clk_ring`` a mean of 0.379 ns. The macro branch runs 0.356 ns
 ahead of the registers.
 
 Resets
@@ -147,7 +147,7 @@ Test
 In scan shift, ``scan_en`` and ``scan_mode`` are both 1, and chains 0 to 15
 shift on ``clk_core`` and chain 16 on ``clk_ring``. In function mode both
 are 0. The SRAMs have no BIST connection and are not tested by scan. The scan
-ports are on Metal4. The chain lengths are those of run r18.
+ports are on Metal4. The chain lengths are those of run r25.
 
 .. begin generated scan port table, written by scripts/pin_table.py from the routed DEF
 
@@ -222,7 +222,7 @@ model, its constraints and its parasitics always belong to one corner. The
 constraints of each corner differ only in the reference pin of the port
 delays, a port register whose clock arrival is nearest the mean at that
 corner. Read with all their lines, they give the block's worst slack within
-1 ps of the sign-off's (run r18: setup +0.0716 ns against +0.0720 ns in
+1 ps of the sign-off's (run r25: setup +0.1665 ns against +0.1672 ns in
 ``func`` at the slow corner).
 
 The models and the constraints of ``shift`` hold ``scan_mode`` at 1 and time
@@ -259,11 +259,11 @@ Not checked
 The following was not done or not checked, and chip integration should
 allow for it.
 
-* Neither revision is signed off. A0's sign-off (run r18) leaves only the
-  mutants check open, on a fault of the check. B0's misses setup by 0.041 ns
-  at the slow corner on one lane's new stall path, and its views carry that
-  miss. Both revisions' views were built by the same run, and their layers
-  below Metal1 compare equal.
+* Neither revision is signed off. Both revisions' sign-offs (run r25) leave
+  only the mutants check open, on a fault of the check. Both revisions' views
+  were built by that run, and their layers below Metal1 compare equal.
+* Global routing of A0 ends 7 tracks over its adjusted capacity at the macro
+  column's east edge; detailed routing closed with no violation.
 * The kit's extra DRC rules gave no result on either revision, and density
   is not checked.
 * No chip-level run has used the abstract or the timing models, so neither

@@ -507,7 +507,11 @@ nets crossed the channel 20 um inside a mouth, where the two layers give 3.69
 tracks a um after the global router's adjustments (0.70 of Metal3's and 0.85
 of Metal5's tracks at 0.42 um). That needs at least 102 um, so the channel is
 106 um wide, and the gaps between backs, which carry no signal, went from 20 to
-10 um to make room. The channel cells stand by their pins for the whole flow.
+10 um to make room. The channel cells stand by their pins for the whole flow,
+within the span of their macro: those of the west half of a pin edge are laid
+from west to east, those of the east half from east to west, so that none
+stands in a mouth, where the nets that leave the channel turn (run r19 had 112
+channel cells up to 36 um past the column's east edge).
 Constant pins share a tie cell in runs of up to eight neighbouring pins of one
 value, within 20 um, so that the ties take one channel row and do not spill
 into the mouths.
@@ -563,7 +567,9 @@ Spares are placed after global placement: at least 2% of instances, in
 clusters of scan flop, NAND2, NOR2, AND-OR-invert, MUX2 and inverter, inputs
 tied and gates kept, on a uniform grid with one more cluster within 80 um of
 each lane's ``fetch_stall`` driver. Spare flops hang on existing leaf clock
-nets and sit in the nearest chain.
+nets and sit in the nearest chain, and each leaf of the core reset tree drives
+at most seven flops, so that a spare flop that a change puts into use finds a
+reset net with room beside it.
 
 B0 is a metal-only respin of the routed A0 database with two changes, both
 built from spares, and A0 ships without them. The RTL changes stand as two
@@ -622,19 +628,19 @@ Spare cells used
 ~~~~~~~~~~~~~~~~
 
 Each change may take at most 30 spare cells. On the routed A0 database of run
-r18 they take these:
+r25 they take these:
 
 ==========  ==============================================  ==============================
 change      logic                                           spare cells
 ==========  ==============================================  ==============================
-fetch hold  each lane: a NAND2 of the inverted outputs of      (figures of the closing run)
-            the skid register and the flag register,
-            one for each group of stall loads, beside
-            them, and an inverter where a group's loads
-            take the inverted level
-HOLD        NOR2 and NAND2 tree of the 8 flags into         2 scan flops, 5 NOR2, 3 NAND2,
-            ``lane_held``, the HOLD register with its       1 AND-OR-invert, 1 MUX2,
-            clear and keep logic, a MUX2 onto bit 7 of the  14 inverters (26)
+fetch hold  each lane: a NAND2 of the inverted outputs of   14 NAND2, 1 inverter (15)
+            the skid register and the flag register, one
+            for each group of stall loads, among them, and
+            an inverter where a group's loads take the
+            inverted level
+HOLD        NOR2 and NAND2 tree of the 8 flags into         2 scan flops, 2 NOR2, 8 NAND2,
+            ``lane_held``, the HOLD register with its       1 MUX2, 13 inverters (26)
+            clear and keep logic, a MUX2 onto bit 7 of the
             read data, and inverters as repeaters
 ==========  ==============================================  ==============================
 

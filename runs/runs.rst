@@ -43,6 +43,16 @@ r17    sign-off's extractor,   8               -0.097    -0.601    +0.100     14
 r18    corner parasitics,      8               +0.072    0.000     +0.106     14        0      3,359,079    96,799
        A0 and B0 whole
        sign-off
+r19    r18's flow rebuilt      8               +0.072    0.000     +0.106     14        0      n/a          96,799
+r20    global route trials,    8               +0.097    0.000     +0.099     3 to 13   0      n/a          96,799
+       B0 fetch hold, trees
+r21    whole sign-off of       8               -0.455    -27.45    +0.091     3         0      3,354,798    96,799
+       e9394dc (stopped in
+       B0)
+r22-   whole runs, stopped     8               n/a       n/a       n/a        n/a       n/a    n/a          96,799
+r24    at their start
+r25    closing run, A0 and B0  8               +0.167    0.000     +0.101     7         0      3,394,844    96,799
+       whole sign-off
 =====  ======================  ==============  ========  ========  =========  ========  =====  ===========  =======
 
 From r07 on, slack comes from extracted wires: r07's from the layout tool's
@@ -54,6 +64,6 @@ Area is the sign-off's standard-cell area plus the fourteen macros
 (1,347,733 um2), and cells are the synthesized count. The hold figures of r02
 and r03 are before the clock tree and hold repair, at the SRAM inputs.
 
-``runs/signoff.csv`` holds the sign-off's main figures of run r14, written by
-the sign-off itself (``signoff run --record``); its record check compares
-later whole runs with them.
+``runs/signoff.csv`` holds the sign-off's main figures of both revisions in
+the closing run r25, written by the sign-off itself (``signoff run
+--record``); its record check compares later whole runs with them.

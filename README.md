@@ -13,56 +13,58 @@ layout that holds a lane at a corrupt subpacket end and reports it in
 
 ![routed layout](runs/xsfe_routed.png)
 
-Neither revision is **signed off**. On A0's closing run (r18) the whole
-sign-off gives SIGNOFF OPEN: 29 checks pass, and only the mutants check stays
-open, on a fault of the check itself that the pending list names with its
-smallest case. Global routing still ends 14 tracks over its adjusted capacity,
-and the codestream syntax is unchecked against the standard. B0 misses setup
-by 0.041 ns on one new stall path, and its sign-off figures are not yet
-recorded (all below). The RTL is frozen (see the specification, RTL freeze).
+Release 1.0 is declared on the closing run r25 (commit `d575904`), for both
+revisions, with the items below open. Neither revision is **signed off**: on
+that run A0's whole sign-off gives SIGNOFF OPEN with 29 checks passed and
+B0's SIGNOFF OPEN with 30, and in both only the mutants check stays open, on
+a fault of the check itself that the pending list names with its smallest
+case. Only SIGNOFF PASS is signed off. Global routing still ends 7 tracks
+over its adjusted capacity, and the codestream syntax is unchecked against
+the standard. The RTL is frozen (see the specification, RTL freeze).
 
 ## Targets and results
 
-Figures come from the runs in `runs/`, each named in the table. A0's are
-those of its closing run r18 (commit `836d8cb`, whose RTL, constraints and
-flow are this tree's); B0's come from the same `make signoff` run, on B0's
-layout made from r18's. Since then the floorplan check takes the grid's stack
-patches (commit `ac9d60f`), and B0's frozen table and planted faults were
-mended (commits `9f67404` and `d204af3`), each check run again on r18's
-layouts as its record says.
+Figures come from the runs in `runs/`, each named in the table. Both
+revisions' are those of the closing run r25: one `make signoff` on a clean
+checkout of commit `d575904`, which built A0 from the RTL to GDS, ran its whole
+sign-off and the project's own checks, made B0 from A0's routed layout by the
+two ECO stages and ran B0's whole sign-off and own checks, compared the two
+revisions' layers below Metal1 and wrote both revisions' hand-off views.
+Commits after `d575904` change only documents, run records and the reason
+text of the pending rows.
 
-| target | limit | A0 (r18) | B0 (r18) |
+| target | limit | A0 (r25) | B0 (r25) |
 | --- | --- | --- | --- |
 | lowest lane's code groups a cycle, 2 bits per sample | at least 0.75 | 0.858 (bench `workload`) | 0.858 (patched bench) |
 | bank read request to first code group, no contention | at most 9 cycles | 9 (bench `fetch`) | 9 |
 | cells at synthesis | about 105,000 | 96,799 at 8 lanes (105,193 at 9, see the specification) | 96,365 (patched RTL) |
-| cells placed, final utilization | about 105,000 | 121,079, 66.9% | same cells (metal-only) |
+| cells placed, final utilization | about 105,000 | 120,013, 67.6% | same cells (metal-only) |
 | outline, frozen | 1.5 times as tall as wide, die at most 5,117,330 um2 | core 1829.28 x 2744.28 um, die 5,117,327 um2 | same |
-| setup, slow corner, sign-off | no negative slack, +0.05 ns for B0 | func +0.072, shift +0.176 ns (typical and fast +1.687 and +2.269, +2.483 and +3.705) | func -0.041 ns on 4 endpoints (pending), shift +0.176 ns |
-| hold, every mode and corner, sign-off | no negative slack | +0.106 ns at the fast corner | +0.106 ns |
+| setup, slow corner, sign-off | no negative slack, +0.05 ns for B0 | func +0.167, shift +1.645 ns (typical and fast +1.636 and +2.257, +3.483 and +4.506) | func +0.165, shift +1.643 ns (typical and fast +1.636 and +2.257, +3.482 and +4.505) |
+| hold, every mode and corner, sign-off | no negative slack | +0.101 ns at the fast corner | +0.101 ns at the fast corner |
 | slew, capacitance and fanout | the kit's and the constraints' limits | every item passes | every item passes |
-| global route overflow | none | 14 tracks over on 14 edges after repair (pending) | not measured: A0's routes with 141 nets routed again |
-| router violations, antenna faults | none | 0 and 0 | 0 and 0, 141 nets rerouted |
+| global route overflow | none | 7 tracks over on 7 edges, none short of free tracks (pending) | not measured: A0's routes with B0's nets routed again |
+| router violations, antenna faults | none | 0 and 0 | 0 and 0, 125 nets rerouted |
 | DRC (main rules of the kit's deck), LVS | clean | 0 markers, clean (extra rules below) | 0 markers, clean |
 | layers below Metal1, A0 against B0 | equal | n/a | equal on all 5 drawn layers below Metal1 (Activ, GatPoly, Cont, pSD, NWell) |
-| static IR drop, feeds at the chip's TopMetal2 crossings | at most 3% a rail | 0.47% (5.7 mV) | 0.47% |
-| power in the sustained run, typical corner | reported | 153.6 mW (clock 42.4, macros 6.1, leakage 0.03) | 153.6 mW |
-| idle standard-cell power over sustained | at most 15% | 8.40% | 8.40% |
-| core clock insertion delay, slow corner, extracted | at most 3.0 ns | 2.637 ns (mean 2.276 ns) | 2.447 ns (the stages' own extraction, nominal) |
-| macro branch ahead of its registers | about 0.4 ns | 0.406 ns | same tree |
-| port registers about their mean clock arrival | within 0.3 ns | 0.088 ns | same tree |
-| clock slew at registers, typical corner | at most 150 ps | 61 ps | 61 ps |
-| spare cells | at least 2%, 5 or more kinds, one cluster within 80 um of each fetch stall, flops on existing leaves and chains | 2.19% (2,646 cells), 6 kinds, 8 of 8 lanes, 294 spare flops all on shared leaves | 17 and 26 spare cells used by the two changes (at most 30 each) |
+| static IR drop, feeds at the chip's TopMetal2 crossings | at most 3% a rail | 0.53% (6.4 mV) | 0.53% |
+| power in the sustained run, typical corner | reported | 154.8 mW (clock 42.8, macros 6.1, leakage 0.03) | 154.8 mW |
+| idle standard-cell power over sustained | at most 15% | 8.36% | 8.36% |
+| core clock insertion delay, slow corner, extracted | at most 3.0 ns | 2.382 ns (mean 2.138 ns) | 2.382 ns (mean 2.139 ns) |
+| macro branch ahead of its registers | about 0.4 ns | 0.356 ns | same tree |
+| port registers about their mean clock arrival | within 0.3 ns | 0.089 ns | same tree |
+| clock slew at registers, typical corner | at most 150 ps | 56 ps | 56 ps |
+| spare cells | at least 2%, 5 or more kinds, one cluster within 80 um of each fetch stall, flops on existing leaves and chains | 2.20% (2,646 cells), 6 kinds, 8 of 8 lanes, 294 spare flops all on shared leaves | 15 and 26 spare cells used by the two changes (at most 30 each) |
 | scan chains, scan shift through every chain | 16 core chains within one flop, 1 ring chain; every chain | 959 to 960 flops, ring 55; 17 of 17 | A0's chains; 17 of 17 |
 | control outputs unknown after reset, four states | none | 0 of 18 | 0 of 18 |
 | final netlist equal to the RTL | proven | equivalent (the project's check, and the sign-off's equiv and rtl checks) | equivalent to the patched RTL (the project's check, and the sign-off's equiv and rtl checks) |
 | coverage of the RTL by the bench | 90% of lines and of branches | 96.96% and 95.78% | 96.98% and 95.81% |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | not judged: the check's own netlist is misread by its simulator (a 'tool:' row) | same |
-| planted faults caught (stand-in for mutants) | every one | 5 of 5 | 5 of 5, the faults aimed at the patched copy (rerun of the faults check) |
+| planted faults caught (stand-in for mutants) | every one | 5 of 5 | 5 of 5, the faults aimed at the patched copy |
 
-The runs are listed in `runs/runs.rst`, each with its record, and the
-sign-off's main figures of A0's closing run are recorded in
-`runs/signoff.csv`.
+The runs are listed in `runs/runs.rst`, each with its record (run r25 in
+`runs/r25_release.rst`), and the sign-off's main figures of both revisions in
+the closing run are recorded in `runs/signoff.csv`.
 
 ## What is closed and what is open
 
@@ -70,45 +72,46 @@ Closed: the specification, the interface description, the review table and
 the integration notes (in `doc/`), the reference model and case generator
 (`model/`), the RTL of every unit at full size (`rtl/`), the self-checking
 bench with twelve runs (`tb/`), the constraints (`constraints/`), the flow
-from synthesis to GDS (`flow/`), with scan, spares, planned trees for scan
-enable and reset, the clock tree and its early macro branch, routing, the
-sign-off's extraction and an ECO stage, and the B0 stepping: its RTL and
-bench patches and its two ECO stages (`eco/`, `flow/b0_*.tcl`), with a
-sign-off configuration of its own. The RTL is frozen.
+from synthesis to GDS (`flow/`), with scan, spares, planned trees with
+repeaters for scan enable and reset, the clock tree and its early macro
+branch, routing, the sign-off's extraction and an ECO stage, and the B0
+stepping: its RTL and bench patches and its two ECO stages (`eco/`,
+`flow/b0_*.tcl`), with a sign-off configuration of its own. The RTL is frozen.
 
 Open, each in `signoff/pending`:
 
 - the mutants check, a 'tool:' row for A0 and for B0: with no mutant on, the
   check's own netlist writes each lane's count insert as a part-select that
   starts below bit 0, which its simulator reads wrongly, so the workload run
-  fails; a one-statement module shows it (run f03). Five planted faults in
-  `tests/cases/faults/` stand in under the sign-off's faults check, and two
-  memory assertions run with every bench run in the four-state simulator;
-- global routing ends 14 tracks over its adjusted capacity at the east mouths
-  of four macro channels, though detailed routing closes with no violations
-  (9,755 in run r14);
+  fails; a one-statement module shows it (run f03), and it fails the same way
+  with sign-off 1.6d (run r19). Five planted faults in `tests/cases/faults/`
+  stand in under the sign-off's faults check, and two memory assertions run
+  with every bench run in the four-state simulator;
+- global routing ends 7 tracks over its adjusted capacity on 7 gcell edges at
+  the column's east edge and at the mouths of three macro channels, with free
+  tracks on each, and detailed routing closes with no violations. The figure
+  moved between 3 and 55 tracks with the placer's draw and with every change
+  tried, and none held it at zero (run r20; 14 in run r18, 9,755 in run r14);
 - the codestream syntax and packet grouping have not been checked against the
   text of ISO/IEC 21122-1, which was not at hand.
 
-B0's own items: its setup at the slow corner misses by 0.041 ns on lane 2's
-new stall path, where the fetch-hold stage's X1 spare cells drive long wires
-and the stage judged them on the layout tool's own extraction
-(`xsfe_b0:slack`). Its first whole run also failed its frozen and faults
-checks on two faults of its configuration, both mended and run again on the
-same layout (frozen 8 of 8, faults 5 of 5), and its record check, since
-`runs/signoff.csv` has no B0 row until a whole run with
-`SIGNOFF_ARGS_B0=--record`.
+B0 has no item of its own: its setup miss of run r18 (0.041 ns on a new
+stall path) is closed by the fetch-hold stage's new spare choice (run r20),
+and its figures stand beside A0's in `runs/signoff.csv`.
 
 The sign-off runs the main rules of the kit's DRC deck, with none of their
 markers. Its extra rules are left out (`[decks] extra_rules = false`), as a
-release of over 10,000 cells leaves them out. They were started once on A0's
-closing GDS (run r18) with every time-out twelve times longer, on one core
-beside other work; after 75 minutes they had written no result, and the run
-was stopped unfinished, so no marker of them is known. Density is not
+release of over 10,000 cells leaves them out. They were started once on A0's closing GDS (run r25, `make extra-drc`, every
+time-out twenty times longer, one core) beside the closing run; after more
+than 110 minutes they had written no result, so no marker of them is known
+here. Earlier starts on the GDS of runs r18 and r19 were stopped unfinished
+after 75 and 110 minutes. Density is not
 checked.
 
-Release 1.0 is not declared: A0 and B0 are not signed off, and global routing
-still ends over capacity.
+Release 1.0 is both revisions as run r25 built them from a clean checkout:
+A0 and B0 stand with only the mutants check open in their sign-off, B0's
+layers below Metal1 equal A0's, the idle power ratio holds in both (8.36%),
+and the hand-off views of both build from the Makefile. It is not a sign-off.
 
 ## Building and testing
 
@@ -126,9 +129,10 @@ list), the sign-off's bench, placement, slack and goals checks on the final
 layout, the project's floorplan and scan check, the scan shift and reset
 simulations of the final netlist, and the equivalence check of the final
 netlist against the RTL. It ends with a count of steps passed and failed, and
-took 36 minutes on this machine (commit `ac9d60f`, alongside a whole sign-off run).
+took 31 minutes on this machine (commit `d575904`, alongside a whole sign-off run).
 
-`make signoff` builds both revisions from a clean checkout to GDS, runs the
+`make extra-drc` runs the kit's extra DRC rules once on A0's GDS, on one
+core with the sign-off's time-outs raised. `make signoff` builds both revisions from a clean checkout to GDS, runs the
 whole sign-off on A0 and then the project's own checks of what it does not
 measure (supply feed points, route check, floorplan and spare-cell check,
 insertion delay, scan shift and reset simulations, idle power ratio and
@@ -137,8 +141,9 @@ equivalence), then B0's two ECO stages, B0's whole sign-off
 reset and idle power checks, the comparison of every layer below Metal1 of
 the two revisions' GDS, and the hand-off views of both (`build/handoff/A0`
 and `build/handoff/B0`, described in the integration notes). Each prints its
-figure. Its failures are the next work. `SIGNOFF_ARGS=--record` has A0's
-sign-off write its figures to `runs/signoff.csv`.
+figure. Its failures are the next work. `SIGNOFF_ARGS=--record` and
+`SIGNOFF_ARGS_B0=--record` have each revision's sign-off write its figures to
+`runs/signoff.csv`.
 
 Other targets: `make synth`, `place`, `cts`, `route`, `eco`, `gds`,
 `picture`, `early`, `slack`, `check-floorplan`, `check-route`,
