@@ -67,6 +67,9 @@ $(BUILD)/route_global.odb $(BUILD)/routed.odb $(BUILD)/final.odb:
 
 $(BUILD)/scan.def $(BUILD)/placed.def $(BUILD)/cts.def $(BUILD)/routed.def $(BUILD)/final.def: %.def: %.odb
 	@test -f $@
+# the global routing stage writes its overflow figures beside its database
+$(BUILD)/reports/route_global_overflow.txt: $(BUILD)/route_global.odb
+	@test -f $@
 
 # the routed and final wires, extracted as the sign-off extracts them
 $(BUILD)/routed.spef: $(call sum,flow/extract.tcl flow/settings.tcl $(BUILD)/routed.def)
@@ -139,8 +142,9 @@ check-insertion: $(BUILD)/final.def $(BUILD)/final_slow.spef
 	INSERTION_DEF=$(BUILD)/final.def INSERTION_SPEF=$(BUILD)/final_slow.spef openroad -no_splash -threads $(THREADS) \
 	    -exit scripts/insertion_delay.tcl 2>&1 | tee $(LOGS)/insertion_delay.log
 
-check-route: $(BUILD)/reports/final_timing.txt
+check-route: $(BUILD)/reports/final_timing.txt $(BUILD)/reports/route_global_overflow.txt
 	python3 scripts/check_route.py --timing $(BUILD)/reports/final_timing.txt --drc $(BUILD)/reports/eco_drc.rpt \
+	    --overflow $(BUILD)/reports/route_global_overflow.txt \
 	    --pending signoff/pending 2>&1 | tee $(LOGS)/check_route.log
 
 # idle power against the sustained run, on the final netlist and its extracted wires

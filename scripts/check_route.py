@@ -14,21 +14,47 @@ def pending_items(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="hold the routed layout to zero router violations and antenna "
-                                                 "faults, unless the sign-off's pending list names the miss")
+    parser = argparse.ArgumentParser(description="hold the routed layout to zero global routing overflow, router "
+                                                 "violations and antenna faults, unless the sign-off's pending list "
+                                                 "names the miss")
     parser.add_argument("--timing", required=True, help="timing summary of the routed layout")
     parser.add_argument("--drc", required=True, help="the router's report of violations left")
+    parser.add_argument("--overflow", required=True,
+                        help="the global routing stage's overflow figures, first route and after the repairs")
     parser.add_argument("--pending", required=True)
     parser.add_argument("--design", default="xsfe")
     args = parser.parse_args()
 
-    for path in (args.timing, args.drc, args.pending):
+    for path in (args.timing, args.overflow, args.drc, args.pending):
         if not os.path.isfile(path):
             print(f"missing {path}")
             print("ROUTE CHECK FAIL")
             return 1
     pending = pending_items(args.pending)
     failures = []
+
+    # the route after the repairs gives the guides that detailed routing follows; both routes' lines must stand
+    routes = {}
+    with open(args.overflow) as report:
+        for line in report:
+            if not line.strip():
+                continue
+            found = re.fullmatch(r"(first route|after the repairs): overflow (\d+) tracks on (\d+) gcell edges",
+                                 line.strip())
+            if not found:
+                print(f"unread line in {args.overflow}: {line.rstrip()}")
+                print("ROUTE CHECK FAIL")
+                return 1
+            routes[found.group(1)] = (int(found.group(2)), int(found.group(3)))
+    if set(routes) != {"first route", "after the repairs"}:
+        print(f"{args.overflow} lacks a route's line")
+        print("ROUTE CHECK FAIL")
+        return 1
+    print(f"FIGURE global_route_overflow_first {routes['first route'][0]}")
+    tracks, edges = routes["after the repairs"]
+    print(f"FIGURE global_route_overflow {tracks}")
+    if tracks and "spec:global_route" not in pending:
+        failures.append(f"global routing {tracks} tracks over on {edges} gcell edges")
 
     with open(args.drc) as report:
         violations = sum(1 for line in report if line.startswith("violation type:"))
@@ -50,8 +76,8 @@ def main():
         print(f"no slack or antenna lines in {args.timing}")
         print("ROUTE CHECK FAIL")
         return 1
-    # the layout tool's own slack, aimed at the sign-off and pessimistic by about a nanosecond here, is shown but
-    # not judged; the sign-off's slack check judges timing
+    # the layout tool's own slack is shown but not judged (run r26: +0.114 ns setup at the slow corner, as the
+    # sign-off read it); the sign-off's slack check judges timing
     for (corner, check), slack in sorted(slacks.items()):
         print(f"FIGURE layout_{check}_wns_{corner}_ns {slack:.3f}")
     print(f"FIGURE antenna_violations {antennas}")
