@@ -57,11 +57,14 @@ check_antennas -report_file $build_dir/reports/antenna_global.txt
 
 # timing on the global routes
 estimate_parasitics -global_routing
+clear_route_markers
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+# the update writes its markers into the first route's report file
+puts $overflow_report [format "incremental update: overflow %d tracks on %d gcell edges" {*}[route_overflow]]
 check_placement -verbose
 
 # the repairs' buffers and moves are routed again from scratch: the incremental update keeps the other nets'

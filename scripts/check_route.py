@@ -33,24 +33,27 @@ def main():
     pending = pending_items(args.pending)
     failures = []
 
-    # the route after the repairs gives the guides that detailed routing follows; both routes' lines must stand
+    # the whole route after the repairs gives the guides that detailed routing follows; every route's line must
+    # stand
     routes = {}
     with open(args.overflow) as report:
         for line in report:
             if not line.strip():
                 continue
-            found = re.fullmatch(r"(first route|after the repairs): overflow (\d+) tracks on (\d+) gcell edges",
+            found = re.fullmatch(r"(first route|incremental update|after the repairs): overflow (\d+) tracks on "
+                                 r"(\d+) gcell edges",
                                  line.strip())
             if not found:
                 print(f"unread line in {args.overflow}: {line.rstrip()}")
                 print("ROUTE CHECK FAIL")
                 return 1
             routes[found.group(1)] = (int(found.group(2)), int(found.group(3)))
-    if set(routes) != {"first route", "after the repairs"}:
+    if set(routes) != {"first route", "incremental update", "after the repairs"}:
         print(f"{args.overflow} lacks a route's line")
         print("ROUTE CHECK FAIL")
         return 1
     print(f"FIGURE global_route_overflow_first {routes['first route'][0]}")
+    print(f"FIGURE global_route_overflow_update {routes['incremental update'][0]}")
     tracks, edges = routes["after the repairs"]
     print(f"FIGURE global_route_overflow {tracks}")
     if tracks and "spec:global_route" not in pending:
