@@ -262,8 +262,10 @@ allow for it.
 * Neither revision is signed off. Both revisions' sign-offs (run r26) leave
   only the mutants check open, on a fault of the check. Both revisions' views
   were built by that run, and their layers below Metal1 compare equal.
-* Global routing of A0 ends 1 track over its adjusted capacity beside the
-  macro column's east edge; detailed routing closed with no violation.
+* Global routing of A0 ends with no overflow, but with little margin: the
+  same placement routed again in a new session ends 1 track over, and two
+  other draws of the placer end 4 and 5 tracks over at the macro column's
+  corners (run r27). Detailed routing closed with no violation.
 * The kit's extra DRC rules were not run to their end on the closing GDS;
   the parts that ended found no marker (record of run r26). Density is not
   checked.

@@ -52,8 +52,8 @@ t10    t8, bank channels 16 gcells (113.2 um), the line memories'       1, 2, 9
        17 (120.4 um), back gaps 1.66 um
 t11    t8, and the crossbar's, dispatch's and lanes' registers held     setup -1.06, -1.21, -1.26 ns at the clock
        to the east strip by a region                                    tree: dropped
-t12    t8, and the TopMetal1 straps 6.88 um further west, so that       1, 2, 4: the router filled the freed
-       no rail stack stands in the gcell column beside the column's     tracks; dropped
+t12    t8, and the TopMetal1 straps 6.88 um further west, so that       1, 2, 0 (the third read as 4 here
+       no rail stack stands in the gcell column beside the column's     first; run r27's record): dropped
        east edge (the strap at x = 1119.88 um took a track of it)
 =====  ===============================================================  ========================================
 
@@ -116,15 +116,15 @@ power, sustained run, typical corner          154.8 mW (clock 42.8)        156.0
 clock slew at registers, typical              56 ps                        56 ps
 placed cells, utilization                     120,013, 67.6%               120,993, 67.9%
 wire length                                   n/a                          8,346,540 um, 967,224 vias
-global routing, after the repairs             7 tracks on 7 edges          1 track on 1 edge
+global routing, after the repairs             7 tracks on 7 edges          0 (read as 1 here first; run r27)
 ============================================  ===========================  ===========================
 
 Both modes keep the 0.05 ns of setup and hold that the B0 stepping needs. The flow's own final report reads
 +0.114 ns setup at the slow corner, as the sign-off does, and +0.110 ns hold at the fast corner, where the
-sign-off reads +0.074 ns. Global routing's first route ended with no overflow; after the repairs' cells, the
-whole route ends 1 track over on one vertical edge, in the first gcell column east of the macro column
-(x 1116.0 to 1123.2 um) at bank 4's pin row (y 1821.6 um), where a TopMetal1 strap's rail stacks take one of
-its tracks. ``spec:global_route`` stays open with that figure. ``runs/congestion_r26.png`` is the map by layer
+sign-off reads +0.074 ns. Global routing's first route ended with no overflow, and so did the whole route
+after the repairs' cells, whose guides the detailed router followed. This record first gave that route 1 track
+over on one vertical edge (x 1116.0 to 1123.2 um, y 1821.6 um): the congestion report held the incremental
+update's marker, not that route's (run r27's record, which removes ``spec:global_route`` from the pending list). ``runs/congestion_r26.png`` is the map by layer
 (Metal2 to Metal5 from left to right), drawn by ``scripts/congestion_map.py`` from r26's guides; against
 ``runs/congestion_r25.png`` the band beside the column's east edge on Metal2 is narrower and cooler.
 
@@ -202,7 +202,8 @@ What stays open
 
 - mutants, in both sign-offs: the 'tool:' row, unchanged (runs f03 and r19); its check, run alone once more
   before this run (``--only mutants``, sign-off 1.6d), fails on the same group (cycle 306, lane 4, job 4);
-- global routing: 1 track over on 1 edge (``spec:global_route``);
+- global routing: 1 track over on 1 edge (``spec:global_route``), a misreading: the route ended at 0 (run
+  r27);
 - the codestream syntax against the standard's text (``spec:codestream_syntax``);
 - B0's HOLD change takes all 30 spare cells that the specification allows;
 - the kit's extra DRC rules (below).

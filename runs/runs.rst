@@ -53,16 +53,21 @@ r22-   whole runs, stopped     8               n/a       n/a       n/a        n/
 r24    at their start
 r25    closing run, A0 and B0  8               +0.167    0.000     +0.101     7         0      3,394,844    96,799
        whole sign-off
-r26    gcell column trials;    8               +0.114    0.000     +0.074     1         0      3,408,650    96,799
+r26    gcell column trials;    8               +0.114    0.000     +0.074     0         0      3,408,650    96,799
        closing run, A0 and B0                                                 (trials
        whole sign-off                                                         0 to 40)
+r27    global route read       8               n/a       n/a       n/a        0; draws  n/a    n/a          96,799
+       again; placer draws,                                                   4 and 5
+       trials; mutants again
 =====  ======================  ==============  ========  ========  =========  ========  =====  ===========  =======
 
 From r07 on, slack comes from extracted wires: r07's from the layout tool's
 own reading, r08, r09 and r11's from the sign-off, which takes the slow
 corner's wire capacitance 1.12 times the rules' nominal value. Hold is the
 worst of every mode and corner. Overflow is in tracks over the global
-router's adjusted capacity, and DRC is the router's count of violations left.
+router's adjusted capacity after the last whole route (r26's was first read
+as 1 from a report that held an earlier route's marker; run r27's record),
+and DRC is the router's count of violations left.
 Area is the sign-off's standard-cell area plus the fourteen macros
 (1,347,733 um2), and cells are the synthesized count. The hold figures of r02
 and r03 are before the clock tree and hold repair, at the SRAM inputs.
