@@ -146,13 +146,13 @@ set macro_tap_tolerance 0.05
 # for the detailed router to move. The router counts the grid's stacks and straps as obstructions of their own. In
 # the routed layout of run r25, wires under 3 um (the pin access) took 4.1% of Metal2's tracks over the core and
 # 4.9% in the band east of the column, 1.7% and 2.5% of Metal3's, 0.3% and 0.5% of Metal4's and 0.1% and 0.3% of
-# Metal5's. Metal2, which carries the pin access, keeps back about four times its share in that band, Metal3
-# six times, and Metal4 and Metal5 a tenth or less of their tracks; a 7.2 um gcell then keeps 12 of Metal2's 15
-# tracks and 14 of Metal3's 17. With the earlier 0.40, 0.30, 0.10 and 0.15 the layout of run r25 ended 7 tracks
-# over on 7 edges (record of run r26); with 0.25 and 0.20 on Metal2 and Metal3, one track less of each, three
-# draws of the placer ended 0, 4 and 5 tracks over at the macro column's corners, and with these 0, 1 and 3, each
-# then routed in detail with no violation (record of run r27).
-set layer_adjustments {Metal2 0.20 Metal3 0.15 Metal4 0.05 Metal5 0.10}
+# Metal5's. Metal2, which carries the pin access, keeps back five times its share, Metal3 about eight times, and
+# Metal4 and Metal5 a tenth or less of their tracks. With the earlier 0.40, 0.30, 0.10 and 0.15 the layout of
+# run r25 ended 7 tracks over on 7 edges (record of run r26). With 0.20 and 0.15 on Metal2 and Metal3, one track
+# more of each a gcell, three draws of the placer ended 0, 1 and 3 tracks over, against 0, 4 and 5 with these;
+# but that flow's closing run put A0's setup at +0.072 ns and B0's at +0.029 ns, where these give +0.114 and
+# +0.116 ns (records of runs r27 and r28).
+set layer_adjustments {Metal2 0.25 Metal3 0.20 Metal4 0.05 Metal5 0.10}
 set congestion_iterations 50
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
