@@ -3,8 +3,9 @@ Run r27: global routing read again, three placer draws, and the open items tried
 
 Run r27 is a set of runs on the layouts of the closing run r26 (commit ``7ad1da1``) and on two other draws of
 its placer, with the flow of commits ``4b020a4`` and ``7acf00f``, which change only how the global routing
-stage reports its overflow. It decided three things: the closing layout's global route has no overflow, the
-margin behind that zero is small, and the open 'tool:' rows stand.
+stage reports its overflow. It decided four things: run r26's global route has no overflow, the margin behind
+that zero is small, trial a (Metal2 and Metal3 keeping back one track less a gcell) was worth a closing run
+(r28), and the open 'tool:' rows stand.
 
 What run r26's global route ended with
 --------------------------------------
@@ -99,17 +100,22 @@ b      a, and the column's east edge 2.2 um into its gcell          2, 0, 1     
   The same keep-out at the west mouths could not be placed: each memory's read register for bit 0 stands fixed
   beside its pin at x = 406.56 um, inside it, and detailed placement stopped on the 14 of them. Dropped.
 - a lowers the sum from 9 to 4 and keeps draw 1 at 0; b lowers it to 3 but puts draw 1 at 2. Neither holds
-  zero on every draw, and each would need a closing run of its own, with detailed routing on less reserve.
-  Neither was taken; a is the first candidate for a later closing run.
+  zero on every draw. Detailed routing of a's three draws (four threads) ended with no violation and no
+  antenna fault in 258, 264 and 337 s, against 140 s for r26 at eight threads. Draw 1's saved database under a,
+  routed again in a new session, ends at 0 where the flow's settings gave 1; draw 2's ends at 1, as in the
+  flow.
+- a was taken into the flow (commit ``bdeedc8``): only the global routing stage reads the adjustments, so
+  placement and the clock tree stay as in run r26. Its closing run, r28, ended global routing at 0 but put
+  B0's setup at +0.029 ns, and the flow went back to r26's adjustments (commit ``233936d``, record of run r28).
 
 Run r26's record is corrected here: the closing run's global route ended at 0, not 1, and trial t12's third
 draw ended at 0, not 4 (its route's own final table; its report held the update's four markers). Its t9 and t10
 figures agree with their routes' final tables; its t8 figures (1, 0, 3) are whole routes run in a new session
 on the saved databases, which on r26's own tree gives 1 where the flow gives 0 (above).
 
-Decision: the flow keeps its settings, run r26's layout stays the closing layout, and global routing is no
-longer a pending item: ``spec:global_route`` is removed from the pending list, and the route check holds the
-figure at zero from now on. The small margin is listed as a weakness (README, integration notes).
+Decision: global routing is no longer a pending item: ``spec:global_route`` is removed from the pending list,
+and the route check holds the figure at zero from now on. The small margin is listed as a weakness (README,
+integration notes), and trial a went to a closing run of its own, r28.
 
 The open items tried again
 --------------------------

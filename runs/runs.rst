@@ -59,6 +59,11 @@ r26    gcell column trials;    8               +0.114    0.000     +0.074     0 
 r27    global route read       8               n/a       n/a       n/a        0; draws  n/a    n/a          96,799
        again; placer draws,                                                   4 and 5
        trials; mutants again
+r28    closing run with        8               +0.072    0.000     +0.080     0         0      3,405,059    96,799
+       Metal2 and Metal3 one                   (B0
+       track freer, A0 and B0                  +0.029)
+       whole sign-off (not
+       taken)
 =====  ======================  ==============  ========  ========  =========  ========  =====  ===========  =======
 
 From r07 on, slack comes from extracted wires: r07's from the layout tool's

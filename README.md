@@ -35,7 +35,11 @@ revisions' layers below Metal1 and wrote both revisions' hand-off views.
 Commits after `7ad1da1` change documents, run records, pending rows, the job
 count of `make extra-drc`, a tool case script, and how the global routing
 stage reports its overflow, which the route check now reads; that stage still
-writes r26's guides, to the checksum (run r27).
+writes r26's guides, to the checksum (run r27). Run r28 tried the flow with
+Metal2 and Metal3 keeping back one track less a gcell: its global route also
+ended at 0, with more margin, but B0's setup fell to +0.029 ns, so the flow
+went back to r26's settings and r26 stays the closing run
+(`runs/r28_closing.rst`).
 
 | target | limit | A0 (r26) | B0 (r26) |
 | --- | --- | --- | --- |
@@ -68,7 +72,7 @@ writes r26's guides, to the checksum (run r27).
 
 The runs are listed in `runs/runs.rst`, each with its record (run r26 in
 `runs/r26_gcell_floorplan.rst`, run r27, which reads its global route again,
-in `runs/r27_route_reading.rst`), and the sign-off's main figures of both revisions in
+in `runs/r27_route_reading.rst`, run r28 in `runs/r28_closing.rst`), and the sign-off's main figures of both revisions in
 the closing run are recorded in `runs/signoff.csv`.
 
 ## What is closed and what is open
