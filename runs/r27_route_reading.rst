@@ -129,3 +129,29 @@ The open items tried again
 - Timing views of the hand-off: each corner's view is written in a layout run of its own (``handoff.mk``), so
   a view never takes another corner's delays. In r26's views the first rising-edge clock-to-output table of
   the ``func`` view begins at 1.282 ns at the fast corner and 3.039 ns at the slow one.
+
+The kit's extra DRC rules on r26's GDS
+--------------------------------------
+
+``make extra-drc``'s run (eight jobs, the sign-off's parts) on r26's GDS was started twice this session.
+The first start (01:28), beside the trials, was stopped at 03:08 by the memory guard that protects a closing
+run, during run r28's sign-off; by then parts 1, 2 and 5 of the extra rules and the back-end and well decks had
+ended with no marker. The second start (04:59, after two starts on r28's GDS had been stopped) ran beside CI:
+
+======================  ==========================================  ======================================
+part                    first start (01:28 to 03:08)                second start (from 04:59), at 06:45
+======================  ==========================================  ======================================
+extra rules, part 0     stopped after 90 minutes                    running since 05:13
+extra rules, part 1     no marker (33 min)                          no marker (29 min)
+extra rules, part 2     no marker (52 min)                          no marker (43 min)
+extra rules, part 3     stopped soon after its start                running since 06:21  
+extra rules, part 4     stopped after 90 minutes                    running since 05:13
+extra rules, part 5     no marker (30 min)                          no marker (25 min)
+back-end deck           no marker (23 min)                          no marker
+well deck               no marker (22 min)                          no marker
+front-end deck          stopped at rule AFil.c                      no marker (20 min)
+======================  ==========================================  ======================================
+
+So on the closing GDS parts 1, 2 and 5 of the extra rules and the front-end, back-end and well decks are
+checked, with no marker; parts 0, 3 and 4 are not (part 3 ended with no marker on r25's GDS, a layout of the
+same cells with other placement and wires). Parts 0 and 4 have never ended: they take over 144 minutes each.

@@ -104,7 +104,9 @@ Weaknesses that are not pending items: the closing layout's global route has
 no overflow, but the same placement routed again in a new session ends 1
 track over, and two other draws of the placer end 4 and 5 tracks over at the
 macro column's corners (run r27; the route check now holds the figure at
-zero); the extra rules of the kit's DRC deck are checked only in part (below).
+zero). Keeping back one track less of Metal2 and Metal3 brought those draws
+to 1 and 3 tracks, but its closing run lost timing margin (run r28). The
+extra rules of the kit's DRC deck are checked only in part (below).
 
 B0 has no item of its own: its setup miss of run r18 (0.041 ns on a new
 stall path) is closed by the fetch-hold stage's new spare choice (run r20),
@@ -115,13 +117,13 @@ specification allows (26 on r25's): it has no room left for a further fix.
 The sign-off runs the main rules of the kit's DRC deck, with none of their
 markers. Its extra rules are left out (`[decks] extra_rules = false`), as a
 release of over 10,000 cells leaves them out. `make extra-drc` ran them in
-parts beside other work (record of run r26): on run r25's GDS four of the
-six parts of the extra rules ended with no marker, and the other two were
-stopped after 144 minutes with the rules that they had reported all clean;
-on the closing run r26's GDS two of the six parts have ended, with no
-marker, and the other four were unfinished or unstarted when this was
-written. No marker of the extra rules is known, and a rule that no run
-reported was not checked. Density is not checked.
+parts beside other work (records of runs r26 and r27): on run r25's GDS four
+of the six parts of the extra rules ended with no marker, and the other two
+were stopped after 144 minutes with the rules that they had reported all
+clean; on the closing run r26's GDS parts 1, 2 and 5 and the front-end,
+back-end and well decks ended with no marker, and parts 0, 3 and 4 had not
+ended when this was written (parts 0 and 4 take over 144 minutes each). No marker of the extra rules is known, and a rule that no run ended
+was not checked. Density is not checked.
 
 Release 1.0 is both revisions as run r25 built them from a clean checkout:
 A0 and B0 stood with only the mutants check open in their sign-off, B0's
@@ -147,7 +149,7 @@ faults against the pending list), the sign-off's bench, placement, slack and goa
 layout, the project's floorplan and scan check, the scan shift and reset
 simulations of the final netlist, and the equivalence check of the final
 netlist against the RTL. It ends with a count of steps passed and failed, and
-took 32 minutes on this machine (commit `b737037`, alongside the kit's extra DRC rules).
+took 27 minutes on this machine (commit `0502636`, alongside the kit's extra DRC rules).
 
 `make extra-drc` runs the kit's extra DRC rules once on A0's GDS, with the
 sign-off's time-outs raised and eight jobs (about 16 GB). `make signoff` builds both revisions from a clean checkout to GDS, runs the
