@@ -267,8 +267,8 @@ allow for it.
   other draws of the placer end 4 and 5 tracks over at the macro column's
   corners (run r27). Detailed routing closed with no violation.
 * The kit's extra DRC rules were not run to their end on the closing GDS:
-  parts 1, 2 and 5 and the front-end, back-end and well decks ended with
-  no marker, and parts 0, 3 and 4 did not end (record of run r27).
+  parts 1, 2, 3 and 5 and the front-end, back-end and well decks ended
+  with no marker, and parts 0 and 4 did not end (record of run r27).
   Density is not checked.
 * No chip-level run has used the abstract or the timing models, so neither
   has been compared with flat timing of the block inside a chip.

@@ -139,12 +139,12 @@ run, during run r28's sign-off; by then parts 1, 2 and 5 of the extra rules and 
 ended with no marker. The second start (04:59, after two starts on r28's GDS had been stopped) ran beside CI:
 
 ======================  ==========================================  ======================================
-part                    first start (01:28 to 03:08)                second start (from 04:59), at 06:45
+part                    first start (01:28 to 03:08)                second start (from 04:59), at 07:00
 ======================  ==========================================  ======================================
 extra rules, part 0     stopped after 90 minutes                    running since 05:13
 extra rules, part 1     no marker (33 min)                          no marker (29 min)
 extra rules, part 2     no marker (52 min)                          no marker (43 min)
-extra rules, part 3     stopped soon after its start                running since 06:21  
+extra rules, part 3     stopped soon after its start                no marker (37 min)
 extra rules, part 4     stopped after 90 minutes                    running since 05:13
 extra rules, part 5     no marker (30 min)                          no marker (25 min)
 back-end deck           no marker (23 min)                          no marker
@@ -152,6 +152,5 @@ well deck               no marker (22 min)                          no marker
 front-end deck          stopped at rule AFil.c                      no marker (20 min)
 ======================  ==========================================  ======================================
 
-So on the closing GDS parts 1, 2 and 5 of the extra rules and the front-end, back-end and well decks are
-checked, with no marker; parts 0, 3 and 4 are not (part 3 ended with no marker on r25's GDS, a layout of the
-same cells with other placement and wires). Parts 0 and 4 have never ended: they take over 144 minutes each.
+So on the closing GDS parts 1, 2, 3 and 5 of the extra rules and the front-end, back-end and well decks are
+checked, with no marker; parts 0 and 4 are not. They have never ended: they take over 144 minutes each.

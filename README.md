@@ -120,9 +120,9 @@ release of over 10,000 cells leaves them out. `make extra-drc` ran them in
 parts beside other work (records of runs r26 and r27): on run r25's GDS four
 of the six parts of the extra rules ended with no marker, and the other two
 were stopped after 144 minutes with the rules that they had reported all
-clean; on the closing run r26's GDS parts 1, 2 and 5 and the front-end,
-back-end and well decks ended with no marker, and parts 0, 3 and 4 had not
-ended when this was written (parts 0 and 4 take over 144 minutes each). No marker of the extra rules is known, and a rule that no run ended
+clean; on the closing run r26's GDS parts 1, 2, 3 and 5 and the front-end,
+back-end and well decks ended with no marker, and parts 0 and 4 had not
+ended when this was written (they take over 144 minutes each). No marker of the extra rules is known, and a rule that no run ended
 was not checked. Density is not checked.
 
 Release 1.0 is both revisions as run r25 built them from a clean checkout:
