@@ -266,10 +266,9 @@ allow for it.
   same placement routed again in a new session ends 1 track over, and two
   other draws of the placer end 4 and 5 tracks over at the macro column's
   corners (run r27). Detailed routing closed with no violation.
-* The kit's extra DRC rules were not run to their end on the closing GDS:
-  parts 1, 2, 3 and 5 and the front-end, back-end and well decks ended
-  with no marker, and parts 0 and 4 did not end (record of run r27).
-  Density is not checked.
+* The kit's extra DRC rules ran outside the whole sign-off on the closing
+  GDS: every part of them and the front-end, back-end and well decks ended
+  with no marker (record of run r27). Density is not checked.
 * No chip-level run has used the abstract or the timing models, so neither
   has been compared with flat timing of the block inside a chip.
 * The layout tool leaves path exceptions with ``-through`` or ``-to`` out of

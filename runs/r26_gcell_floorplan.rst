@@ -227,3 +227,4 @@ machine's free memory fell under 6 GB, so that the closing run kept its memory.
 
 So on the closing GDS parts 1 and 2 of the six are checked, with no marker; parts 0, 3, 4 and 5 are not. On
 r25's GDS, a layout of the same cells with other placement and wires, parts 1, 2, 3 and 5 found none.
+Run r27's record has the later runs on the closing GDS, in which every part ended with no marker.

@@ -139,18 +139,22 @@ run, during run r28's sign-off; by then parts 1, 2 and 5 of the extra rules and 
 ended with no marker. The second start (04:59, after two starts on r28's GDS had been stopped) ran beside CI:
 
 ======================  ==========================================  ======================================
-part                    first start (01:28 to 03:08)                second start (from 04:59), at 07:00
+part                    first start (01:28 to 03:08)                second start (04:59 to 07:32)
 ======================  ==========================================  ======================================
-extra rules, part 0     stopped after 90 minutes                    running since 05:13
+extra rules, part 0     stopped after 90 minutes                    no marker (139 min)
 extra rules, part 1     no marker (33 min)                          no marker (29 min)
 extra rules, part 2     no marker (52 min)                          no marker (43 min)
 extra rules, part 3     stopped soon after its start                no marker (37 min)
-extra rules, part 4     stopped after 90 minutes                    running since 05:13
+extra rules, part 4     stopped after 90 minutes                    no marker (129 min)
 extra rules, part 5     no marker (30 min)                          no marker (25 min)
 back-end deck           no marker (23 min)                          no marker
 well deck               no marker (22 min)                          no marker
 front-end deck          stopped at rule AFil.c                      no marker (20 min)
 ======================  ==========================================  ======================================
 
-So on the closing GDS parts 1, 2, 3 and 5 of the extra rules and the front-end, back-end and well decks are
-checked, with no marker; parts 0 and 4 are not. They have never ended: they take over 144 minutes each.
+Parts 4 and 0 ended at 07:22 and 07:32, after 7,731 and 8,339 seconds, and the run ended with
+``SIGNOFF PARTIAL xsfe_extra: 1 passed``: its drc check passed, with the density check not run (it is not part of
+the drc check) and the macros read as black boxes, as in the whole sign-off. So on the closing GDS every part of
+the extra rules and the front-end, back-end and well decks ended with no marker. This is the sign-off's own
+verdict on its drc check; the two parts' marker databases were not opened separately, and they, with the run's
+log, were on a build machine that has since been replaced, so they are no longer at hand.

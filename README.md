@@ -106,7 +106,8 @@ track over, and two other draws of the placer end 4 and 5 tracks over at the
 macro column's corners (run r27; the route check now holds the figure at
 zero). Keeping back one track less of Metal2 and Metal3 brought those draws
 to 1 and 3 tracks, but its closing run lost timing margin (run r28). The
-extra rules of the kit's DRC deck are checked only in part (below).
+kit's DRC deck runs its extra rules only outside the whole sign-off, and
+density is not checked (below).
 
 B0 has no item of its own: its setup miss of run r18 (0.041 ns on a new
 stall path) is closed by the fetch-hold stage's new spare choice (run r20),
@@ -121,9 +122,10 @@ parts beside other work (records of runs r26 and r27): on run r25's GDS four
 of the six parts of the extra rules ended with no marker, and the other two
 were stopped after 144 minutes with the rules that they had reported all
 clean; on the closing run r26's GDS parts 1, 2, 3 and 5 and the front-end,
-back-end and well decks ended with no marker, and parts 0 and 4 had not
-ended when this was written (they take over 144 minutes each). No marker of the extra rules is known, and a rule that no run ended
-was not checked. Density is not checked.
+back-end and well decks ended with no marker, and so did parts 0 and 4,
+after 139 and 129 minutes: that run ended SIGNOFF PARTIAL with its drc
+check passed (record of run r27). No marker of the extra rules is known.
+Density is not checked.
 
 Release 1.0 is both revisions as run r25 built them from a clean checkout:
 A0 and B0 stood with only the mutants check open in their sign-off, B0's
