@@ -64,6 +64,8 @@ r28    closing run with        8               +0.072    0.000     +0.080     0 
        track freer, A0 and B0                  +0.029)
        whole sign-off (not
        taken)
+r29    mutants check again,    8               n/a       n/a       n/a        n/a       n/a    n/a          96,799
+       replaced build machine
 =====  ======================  ==============  ========  ========  =========  ========  =====  ===========  =======
 
 From r07 on, slack comes from extracted wires: r07's from the layout tool's
