@@ -64,7 +64,7 @@ r28    closing run with        8               +0.072    0.000     +0.080     0 
        track freer, A0 and B0                  +0.029)
        whole sign-off (not
        taken)
-r29    mutants check and A0    8               +0.114    0.000     +0.074     0         0      n/a          96,799
+r29    mutants check and A0    8               +0.114    0.000     +0.074     0         n/a    n/a          96,799
        whole sign-off again,
        replaced build machine
 =====  ======================  ==============  ========  ========  =========  ========  =====  ===========  =======
