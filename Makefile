@@ -220,6 +220,47 @@ extra-drc: $(BUILD)/xsfe.gds $(BUILD)/final.def
 	grep -q '^extra_rules = true$$' build/xsfe_extra.toml
 	signoff run -j $(EXTRA_DRC_JOBS) build/xsfe_extra.toml --only drc --out build/signoff/xsfe_extra
 
+# the kit's density rules, which the whole sign-off does not run, on A0's GDS as the layout writes it, with no fill:
+# make writes build/xsfe_density.toml from signoff/xsfe.toml with only density = true added to [decks]. The kit's
+# fill script fills only inside a seal ring, which is the chip's, so the rules that set a minimum density are expected
+# to fail here; a rule that caps density can't be mended by fill and stands as the block's
+.PHONY: density
+density: $(BUILD)/xsfe.gds $(BUILD)/final.def
+	@mkdir -p build/signoff
+	( echo '# written by make density from signoff/xsfe.toml; not committed'; \
+	  sed -e 's/^extra_rules = false$$/extra_rules = false\ndensity = true/' signoff/xsfe.toml ) > build/xsfe_density.toml
+	grep -q '^density = true$$' build/xsfe_density.toml
+	signoff run -j $(THREADS) build/xsfe_density.toml --only drc --out build/signoff/xsfe_density
+
+# the same density rules on a filled copy of A0's GDS, as the chip would fill it: the kit's fill script fills the
+# hole of a seal ring, so scripts/fill_density.py puts a ring just outside a copy of the block, the script fills each
+# of its three areas (active and poly, Metal1 to Metal5, TopMetal1 and TopMetal2) in a run of its own, and the fill
+# shapes go flat into the top cell of a copy of the GDS without the ring. drc and lvs then read that copy, so fill
+# that breaks a spacing rule or shorts a net fails here. The delivered GDS stays unfilled
+FILL_SCRIPT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py
+FILL_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r $(FILL_SCRIPT)
+FILL_DIR := build/fill
+$(FILL_DIR)/sealed.gds: $(BUILD)/xsfe.gds scripts/fill_density.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/fill_density.py seal $< $@
+$(FILL_DIR)/activ.gds: $(FILL_DIR)/sealed.gds
+	$(FILL_RUN) -rd output_file=$@ -rd no_metal -rd no_topmetal $< > $(FILL_DIR)/activ.log 2>&1
+$(FILL_DIR)/metal.gds: $(FILL_DIR)/sealed.gds
+	$(FILL_RUN) -rd output_file=$@ -rd no_activ -rd no_topmetal $< > $(FILL_DIR)/metal.log 2>&1
+$(FILL_DIR)/top.gds: $(FILL_DIR)/sealed.gds
+	$(FILL_RUN) -rd output_file=$@ -rd no_activ -rd no_metal $< > $(FILL_DIR)/top.log 2>&1
+$(BUILD)/xsfe_filled.gds: $(BUILD)/xsfe.gds $(FILL_DIR)/activ.gds $(FILL_DIR)/metal.gds $(FILL_DIR)/top.gds
+	$(PYTHON_EXE) scripts/fill_density.py merge $(BUILD)/xsfe.gds $@ $(filter $(FILL_DIR)/%,$^) | tee $(FILL_DIR)/merge.log
+.PHONY: density-filled
+density-filled: $(BUILD)/xsfe_filled.gds $(BUILD)/final.def
+	@mkdir -p build/signoff
+	( echo '# written by make density-filled from signoff/xsfe.toml; not committed'; \
+	  sed -e 's/^extra_rules = false$$/extra_rules = false\ndensity = true/' \
+	      -e 's|^gds = "$$layout/xsfe.gds"$$|gds = "$$layout/xsfe_filled.gds"|' signoff/xsfe.toml ) > build/xsfe_filled.toml
+	grep -q '^density = true$$' build/xsfe_filled.toml
+	grep -q '^gds = "$$layout/xsfe_filled.gds"$$' build/xsfe_filled.toml
+	signoff run -j $(THREADS) build/xsfe_filled.toml --only drc,lvs --out build/signoff/xsfe_filled
+
 SIGNOFF_STEPS = signoff-run check-sources check-route check-floorplan check-insertion scan-check reset-check \
 	idle-power equivalence b0-eco b0-signoff-run b0-equivalence b0-check-floorplan b0-check-insertion b0-scan-check \
 	b0-reset-check b0-idle-power xor-below-metal1 handoff-A0 handoff-B0
