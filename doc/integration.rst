@@ -253,22 +253,59 @@ implants, silicide block and contacts, with every purpose of each) and fails
 on any difference, on a layer that the kit does not name, and on an input
 that can't be read. On the full GDS it takes about 5 minutes on two threads.
 
+Density and fill
+----------------
+
+The block's GDS carries no fill. The kit's density rules, run on it by the
+sign-off's drc (``make density``, run r30), find every layer but GatPoly under
+its minimum and no layer over its maximum:
+
+==========  ==========  ==================  ===================
+layer       as built    filled (see below)  the kit's minimum
+==========  ==========  ==================  ===================
+Activ       34.68%      35.40%              35%
+GatPoly     18.30%      18.74%              15%
+Metal1      30.39%      31.51%              35%
+Metal2      17.76%      24.07%              35%, and 25% a window
+Metal3      22.28%      25.89%              35%, and 25% a window
+Metal4      22.19%      28.40%              35%, and 25% a window
+Metal5      12.25%      22.09%              35%, and 25% a window
+TopMetal1   5.78%       32.50%              25%
+TopMetal2   0.00%       47.43%              25%
+==========  ==========  ==================  ===================
+
+The filled column is a copy of the GDS filled by the kit's own fill script at
+its batch settings, over the whole outline (``make density-filled``): that
+fill breaks no rule of the main deck and LVS stays clean, so the block takes
+the kit's fill as it is. It brings Activ and both top metals into range, but
+Metal1 to Metal5 stay under the 35% global minimum, and Metal2 to Metal5
+under the 25% minimum in 46 windows of 800 by 800 um. The chip's fill over
+this block must therefore be denser on Metal1 to Metal5 than the script's
+batch spacing (1.5 um between squares on Metal1 and Metal2, 2.0 um above),
+or the rest of the chip must carry the global figure. Since the abstract
+blocks Metal1 to TopMetal1 over the whole outline, fill on those layers is
+added to the merged GDS, inside the outline, not by the chip's router.
+
 Not checked
 -----------
 
 The following was not done or not checked, and chip integration should
 allow for it.
 
-* Neither revision is signed off. Both revisions' sign-offs (run r26) leave
-  only the mutants check open, on a fault of the check. Both revisions' views
-  were built by that run, and their layers below Metal1 compare equal.
+* Neither revision is signed off. Both revisions' sign-offs (run r26, and
+  run r30, which rebuilt it whole) leave only the mutants check open, on a
+  fault of the check. Both revisions' views were built by those runs, and
+  their layers below Metal1 compare equal.
 * Global routing of A0 ends with no overflow, but with little margin: the
   same placement routed again in a new session ends 1 track over, and two
   other draws of the placer end 4 and 5 tracks over at the macro column's
   corners (run r27). Detailed routing closed with no violation.
 * The kit's extra DRC rules ran outside the whole sign-off on the closing
   GDS: every part of them and the front-end, back-end and well decks ended
-  with no marker (record of run r27). Density is not checked.
+  with no marker (record of run r27). The density rules were run outside it
+  (run r30): the block's Metal1 to Metal5 stay under the kit's minimum even
+  with the kit's fill script's fill (Density and fill, above). No denser fill
+  was tried.
 * No chip-level run has used the abstract or the timing models, so neither
   has been compared with flat timing of the block inside a chip.
 * The layout tool leaves path exceptions with ``-through`` or ``-to`` out of

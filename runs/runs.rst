@@ -67,6 +67,10 @@ r28    closing run with        8               +0.072    0.000     +0.080     0 
 r29    mutants check and A0    8               +0.114    0.000     +0.074     0         n/a    n/a          96,799
        whole sign-off again,
        replaced build machine
+r30    closing layout rebuilt  8               +0.114    0.000     +0.074     0         0      3,408,650    96,799
+       whole, A0 and B0
+       sign-off, replaced
+       machine; density rules
 =====  ======================  ==============  ========  ========  =========  ========  =====  ===========  =======
 
 From r07 on, slack comes from extracted wires: r07's from the layout tool's
@@ -82,4 +86,6 @@ and r03 are before the clock tree and hold repair, at the SRAM inputs.
 
 ``runs/signoff.csv`` holds the sign-off's main figures of both revisions in
 the closing run r26, written by the sign-off itself (``signoff run
---record``); its record check compares later whole runs with them.
+--record``); its record check compares later whole runs with them, and passed
+for both revisions in run r30, which rebuilt r26's layout whole on a replaced
+machine.

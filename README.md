@@ -13,11 +13,14 @@ layout that holds a lane at a corrupt subpacket end and reports it in
 
 ![routed layout](runs/xsfe_routed.png)
 
-Release 1.0 was declared on run r25 (commit `d575904`). The closing run is
-now r26 (commit `7ad1da1`), whose layout lays the macro column on the global
-router's gcells; no new release is declared on it. Neither revision is
-**signed off**: on r26 A0's whole sign-off gives SIGNOFF OPEN with 29 checks
-passed and B0's SIGNOFF OPEN with 30, and in both only the mutants check stays
+Release 1.0 was declared on run r25 (commit `d575904`). The closing layout is
+run r26's (commit `7ad1da1`), which lays the macro column on the global
+router's gcells; no new release is declared on it. Run r30 rebuilt it whole
+on a replaced build machine, from an empty build folder, to the same figures
+(commit `700bc55`). Neither revision is
+**signed off**: on r30 A0's whole sign-off gives SIGNOFF OPEN with 30 checks
+passed and B0's SIGNOFF OPEN with 31 (r26: 29 and 30, before its figures were
+recorded for the record check), and in both only the mutants check stays
 open, on a fault of the check itself that the pending list names with its
 smallest case. Only SIGNOFF PASS is signed off. Global routing ends with no
 overflow, with little margin (run r27), and the codestream syntax is
@@ -39,9 +42,14 @@ writes r26's guides, to the checksum (run r27). Run r28 tried the flow with
 Metal2 and Metal3 keeping back one track less a gcell: its global route also
 ended at 0, with more margin, but B0's setup fell to +0.029 ns, so the flow
 went back to r26's settings and r26 stays the closing run
-(`runs/r28_closing.rst`).
+(`runs/r28_closing.rst`). Run r30 (`runs/r30_rebuilt_closing.rst`) ran the
+same `make signoff` on a fresh clone of commit `700bc55` on a replaced build
+machine: it ended `20 passed, 0 failed`, wrote the same global routing
+guides, to the checksum, and both revisions' sign-offs matched the figures
+that r26 recorded (the record check passed), so every figure below holds for
+both runs.
 
-| target | limit | A0 (r26) | B0 (r26) |
+| target | limit | A0 (r26, r30) | B0 (r26, r30) |
 | --- | --- | --- | --- |
 | lowest lane's code groups a cycle, 2 bits per sample | at least 0.75 | 0.858 (bench `workload`) | 0.858 (patched bench) |
 | bank read request to first code group, no contention | at most 9 cycles | 9 (bench `fetch`) | 9 |
@@ -94,7 +102,7 @@ Open, each in `signoff/pending`:
   starts below bit 0, which its simulator reads wrongly, so the workload run
   fails; a one-statement module shows it (run f03,
   `tests/tool_cases/part_select/run.sh`), and it fails the same way with
-  sign-off 1.6d (runs r19, r26 and r27). Five planted faults in `tests/cases/faults/`
+  sign-off 1.6d (runs r19, r26, r27, r29 and r30). Five planted faults in `tests/cases/faults/`
   stand in under the sign-off's faults check, and two memory assertions run
   with every bench run in the four-state simulator;
 - the codestream syntax and packet grouping have not been checked against the
@@ -107,7 +115,8 @@ macro column's corners (run r27; the route check now holds the figure at
 zero). Keeping back one track less of Metal2 and Metal3 brought those draws
 to 1 and 3 tracks, but its closing run lost timing margin (run r28). The
 kit's DRC deck runs its extra rules only outside the whole sign-off, and
-density is not checked (below).
+the block misses the kit's minimum density rules, which the chip's fill must
+meet (below).
 
 B0 has no item of its own: its setup miss of run r18 (0.041 ns on a new
 stall path) is closed by the fetch-hold stage's new spare choice (run r20),
@@ -125,7 +134,17 @@ clean; on the closing run r26's GDS parts 1, 2, 3 and 5 and the front-end,
 back-end and well decks ended with no marker, and so did parts 0 and 4,
 after 139 and 129 minutes: that run ended SIGNOFF PARTIAL with its drc
 check passed (record of run r27). No marker of the extra rules is known.
-Density is not checked.
+
+The kit's density rules are outside the whole sign-off too. `make density`
+runs them on A0's GDS as built, and `make density-filled` on a copy that the
+kit's fill script filled (record of run r30). As built, every layer but
+GatPoly is under its minimum and no maximum is broken. Filled, Activ,
+GatPoly, TopMetal1 and TopMetal2 meet their ranges, the fill breaks no other
+rule and LVS stays clean, but Metal1 to Metal5 stay under the 35% global
+minimum (31.5%, 24.1%, 25.9%, 28.4% and 22.1%) and Metal2 to Metal5 under
+the 25% window minimum in 46 windows of 800 um: a chip needs a denser fill
+than that script's batch settings over this block. The delivered GDS has no
+fill.
 
 Release 1.0 is both revisions as run r25 built them from a clean checkout:
 A0 and B0 stood with only the mutants check open in their sign-off, B0's
@@ -154,7 +173,10 @@ netlist against the RTL. It ends with a count of steps passed and failed, and
 took 27 minutes on this machine (commit `0502636`, alongside the kit's extra DRC rules).
 
 `make extra-drc` runs the kit's extra DRC rules once on A0's GDS, with the
-sign-off's time-outs raised and eight jobs (about 16 GB). `make signoff` builds both revisions from a clean checkout to GDS, runs the
+sign-off's time-outs raised and eight jobs (about 16 GB). `make density` and
+`make density-filled` run the kit's density rules on A0's GDS, unfilled and
+filled by the kit's fill script (about 45 minutes of drc each at six jobs,
+and 40 minutes of fill). `make signoff` builds both revisions from a clean checkout to GDS, runs the
 whole sign-off on A0 and then the project's own checks of what it does not
 measure (supply feed points, route check, floorplan and spare-cell check,
 insertion delay, scan shift and reset simulations, idle power ratio and
