@@ -306,6 +306,12 @@ allow for it.
   (run r30): the block's Metal1 to Metal5 stay under the kit's minimum even
   with the kit's fill script's fill (Density and fill, above). No denser fill
   was tried.
+* Crosstalk noise is not analysed. Before detailed routing the layout tool
+  estimates that switching neighbours could move 21 to 24 nets into set or
+  reset pins, links of the core reset tree's repeater chain (``sg13g2_buf_8``
+  to ``sg13g2_buf_8`` over several hundred micrometres), by up to 0.74 of
+  the supply (run r30's log). Nothing repairs or measures it on the routed
+  layout, and a glitch there would clear flops.
 * No chip-level run has used the abstract or the timing models, so neither
   has been compared with flat timing of the block inside a chip.
 * The layout tool leaves path exceptions with ``-through`` or ``-to`` out of

@@ -130,3 +130,17 @@ What this shows:
 The delivered GDS stays unfilled, and the density rules stay outside the whole sign-off. This is a weakness for
 the chip's integration (README; integration notes, Density and fill), not a pending item: the requirements
 give no density target for the block.
+
+A noise estimate that nothing checks
+------------------------------------
+
+Reading this run's layout log (lines in ``tools/README.rst``, Warnings read but not acted on): the layout tool's
+design repair, at the detailed placement, clock tree and global routing stages, estimates that switching
+neighbours could move 21, 21 and 24 nets into set or reset pins by up to 0.74 of the supply, the worst on
+``control_repeater_net_117`` and ``control_repeater_net_116``: links of the core reset tree's repeater chain,
+from one ``sg13g2_buf_8`` to the next over several hundred micrometres (``control_repeater_117`` stands at
+(723.84, 945.00) um and ``control_repeater_118`` at (792.96, 1330.56) um). The tree's nets are kept from the
+repairs, the flow does not repair for noise, no stage after global routing estimates it, and the sign-off
+measures no crosstalk noise. The routed layout was not analysed for it. A glitch on the core reset would clear
+flops, so this is listed as a weakness (README; integration notes, Not checked); the earlier runs' logs were not
+read for it.

@@ -116,7 +116,14 @@ zero). Keeping back one track less of Metal2 and Metal3 brought those draws
 to 1 and 3 tracks, but its closing run lost timing margin (run r28). The
 kit's DRC deck runs its extra rules only outside the whole sign-off, and
 the block misses the kit's minimum density rules, which the chip's fill must
-meet (below).
+meet (below). Reading run r30's layout log also found a noise estimate
+that nothing checks: the layout tool's repair step estimates, before
+detailed routing, that switching neighbours could move 21 to 24 nets into
+set or reset pins, links of the core reset tree's repeater chain, by up to
+0.74 of the supply. The tree's nets are kept from the repairs, the flow does
+not repair for noise, the sign-off measures none, and the routed layout was
+not analysed for it (the log lines in `tools/README.rst`). A glitch on the
+core reset would clear flops, so this is open for the chip's integration.
 
 B0 has no item of its own: its setup miss of run r18 (0.041 ns on a new
 stall path) is closed by the fetch-hold stage's new spare choice (run r20),
