@@ -220,6 +220,16 @@ extra-drc: $(BUILD)/xsfe.gds $(BUILD)/final.def
 	grep -q '^extra_rules = true$$' build/xsfe_extra.toml
 	signoff run -j $(EXTRA_DRC_JOBS) build/xsfe_extra.toml --only drc --out build/signoff/xsfe_extra
 
+# share of each control net's capacitance (every net ahead of a set or reset pin, and the control trees' nets)
+# that couples to other nets, on the final layout's slow extraction: a bound on crosstalk by charge sharing that
+# leaves out how hard each driver holds its net. COUPLING_ARGS=--max-share 0.3 makes it a check
+COUPLING_ARGS ?=
+.PHONY: control-coupling
+control-coupling: $(BUILD)/final.odb $(BUILD)/final_slow.spef
+	@mkdir -p $(LOGS)
+	$(LAYOUT) tools/control_coupling.tcl 2>&1 | tee $(LOGS)/control_coupling.log > /dev/null
+	python3 scripts/coupling_ratio.py $(LOGS)/control_coupling.log $(COUPLING_ARGS)
+
 # the kit's density rules, which the whole sign-off does not run, on A0's GDS as the layout writes it, with no fill:
 # make writes build/xsfe_density.toml from signoff/xsfe.toml with only density = true added to [decks]. The kit's
 # fill script fills only inside a seal ring, which is the chip's, so the rules that set a minimum density are expected
