@@ -310,8 +310,11 @@ allow for it.
   estimates that switching neighbours could move 21 to 24 nets into set or
   reset pins, links of the core reset tree's repeater chain (``sg13g2_buf_8``
   to ``sg13g2_buf_8`` over several hundred micrometres), by up to 0.74 of
-  the supply (run r30's log). Nothing repairs or measures it on the routed
-  layout, and a glitch there would clear flops.
+  the supply (run r30's log). On the routed layout those links couple under
+  3% of their capacitance, but other nets of the core reset tree couple up to
+  66% and of the scan enable tree up to 71% (``make control-coupling``, a
+  charge-sharing bound without the drivers). No noise analysis was run, and a
+  glitch there would clear flops or capture scan data.
 * No chip-level run has used the abstract or the timing models, so neither
   has been compared with flat timing of the block inside a chip.
 * The layout tool leaves path exceptions with ``-through`` or ``-to`` out of

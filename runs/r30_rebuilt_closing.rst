@@ -141,6 +141,34 @@ neighbours could move 21, 21 and 24 nets into set or reset pins by up to 0.74 of
 from one ``sg13g2_buf_8`` to the next over several hundred micrometres (``control_repeater_117`` stands at
 (723.84, 945.00) um and ``control_repeater_118`` at (792.96, 1330.56) um). The tree's nets are kept from the
 repairs, the flow does not repair for noise, no stage after global routing estimates it, and the sign-off
-measures no crosstalk noise. The routed layout was not analysed for it. A glitch on the core reset would clear
-flops, so this is listed as a weakness (README; integration notes, Not checked); the earlier runs' logs were not
-read for it.
+measures no crosstalk noise. A glitch on the core reset would clear flops, and one on scan enable would
+capture scan data in function.
+
+``make control-coupling`` (commit ``ea0c9a0``) then read r30's final layout with the sign-off's slow extraction,
+its coupling capacitors kept, and gave for 5,195 nets (every net ahead of a set or reset pin, and every net of
+the two planned trees, scan enable's, tree 1, and the core reset's, tree 2) the share of each net's capacitance
+that couples to other nets. That share bounds, by charge sharing, the step that neighbours switching together
+can put on a quiet net, as a fraction of the supply, if nothing held the net; it leaves out how hard each
+driver holds it, so it is an upper bound, not a noise figure.
+
+==========================================  =====  ======================================  ===========================
+nets                                        count  largest share                           largest, nets of 20 fF or
+                                                                                           more
+==========================================  =====  ======================================  ===========================
+the spare flops' tie nets                   294    80.97% (``spare_6_54_high_net``,        none of 20 fF
+                                                   5.0 fF)
+the trees' repeater links                   226    80.43% (``control_repeater_net_14``,    68.85% of 177
+                                                   2.4 fF)                                 (``control_repeater_net_75``)
+the trees' leaves and branches              4,661  70.79% (``control_tree_1_net_1367``,    70.79% of 1,149
+                                                   24.6 fF, scan enable)
+the rest (synchronizer outputs, the         14     40.00% (``net129819``, 26.1 fF)         40.00% of 3
+reset trees' roots, ``scan_en``)
+==========================================  =====  ======================================  ===========================
+
+The core reset tree's leaves and branches reach 65.6% (``control_tree_2_net_2454``, 29.2 fF). The two links that
+the estimate named couple 2.7% (``control_repeater_net_116``, 4.4 of 158.9 fF) and 2.6% (``_117``, 3.7 of
+141.1 fF) once routed; others, such as ``control_repeater_net_17`` (80.4 of 120.7 fF, the largest part to
+functional nets and a bank's read data), couple far more. So the routed layout does not clear the concern: the
+bound stays high on many control nets, and no analysis with the drivers' strength and the aggressors' timing was
+run. It stays a weakness (README; integration notes, Not checked). The earlier runs' logs were not read for the
+estimate.

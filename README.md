@@ -121,9 +121,12 @@ that nothing checks: the layout tool's repair step estimates, before
 detailed routing, that switching neighbours could move 21 to 24 nets into
 set or reset pins, links of the core reset tree's repeater chain, by up to
 0.74 of the supply. The tree's nets are kept from the repairs, the flow does
-not repair for noise, the sign-off measures none, and the routed layout was
-not analysed for it (the log lines in `tools/README.rst`). A glitch on the
-core reset would clear flops, so this is open for the chip's integration.
+not repair for noise, and the sign-off measures none (the log lines in
+`tools/README.rst`). On the routed layout `make control-coupling` finds
+those two links coupling under 3% of their capacitance, but other reset and
+scan enable nets coupling up to 66% and 71%, a bound by charge sharing that
+leaves out their drivers (run r30). No noise analysis was run; a glitch on
+the core reset would clear flops, so this stays open.
 
 B0 has no item of its own: its setup miss of run r18 (0.041 ns on a new
 stall path) is closed by the fetch-hold stage's new spare choice (run r20),
@@ -202,8 +205,10 @@ Other targets: `make synth`, `place`, `cts`, `route`, `eco`, `gds`,
 `idle-power`, `equivalence`, `sim`, `function`, `cases` (writes the bench's
 cases again from the model), `b0-sources`, `b0-sim`, `b0-eco`,
 `b0-equivalence`, `b0-signoff-run`, `xor-below-metal1`, `handoff-A0`,
-`handoff-B0` and `pin-table` (writes the integration notes' pin tables from
-a routed DEF). Each layout stage saves a database and is redone only when
+`handoff-B0`, `pin-table` (writes the integration notes' pin tables from
+a routed DEF), `extra-drc`, `density`, `density-filled` and
+`control-coupling` (the coupled share of each control net's capacitance on
+the final layout; `COUPLING_ARGS=--max-share S` makes it fail above S). Each layout stage saves a database and is redone only when
 the content of its inputs changes. `build/` holds all output and is never
 committed. The flow runs on six threads by default (`THREADS`); each run's
 record gives the count that it used.
