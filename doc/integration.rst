@@ -308,9 +308,10 @@ allow for it.
   was tried.
 * Crosstalk noise is not analysed. Before detailed routing the layout tool
   estimates that switching neighbours could move 21 to 24 nets into set or
-  reset pins, links of the core reset tree's repeater chain (``sg13g2_buf_8``
-  to ``sg13g2_buf_8`` over several hundred micrometres), by up to 0.74 of
-  the supply (run r30's log). On the routed layout those links couple under
+  reset pins by up to 0.74 of the supply, the worst two being links of the
+  core reset tree's repeater chain (``sg13g2_buf_8`` to ``sg13g2_buf_8``
+  over several hundred micrometres; run r30's log). On the routed layout
+  those two links couple under
   3% of their capacitance, but other nets of the core reset tree couple up to
   66% and of the scan enable tree up to 71% (``make control-coupling``, a
   charge-sharing bound without the drivers). No noise analysis was run, and a

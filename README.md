@@ -119,8 +119,8 @@ the block misses the kit's minimum density rules, which the chip's fill must
 meet (below). Reading run r30's layout log also found a noise estimate
 that nothing checks: the layout tool's repair step estimates, before
 detailed routing, that switching neighbours could move 21 to 24 nets into
-set or reset pins, links of the core reset tree's repeater chain, by up to
-0.74 of the supply. The tree's nets are kept from the repairs, the flow does
+set or reset pins by up to 0.74 of the supply, the worst two being links
+of the core reset tree's repeater chain. The tree's nets are kept from the repairs, the flow does
 not repair for noise, and the sign-off measures none (the log lines in
 `tools/README.rst`). On the routed layout `make control-coupling` finds
 those two links coupling under 3% of their capacitance, but other reset and
