@@ -306,16 +306,16 @@ allow for it.
   (run r30): the block's Metal1 to Metal5 stay under the kit's minimum even
   with the kit's fill script's fill (Density and fill, above). No denser fill
   was tried.
-* Crosstalk noise is not analysed. Before detailed routing the layout tool
-  estimates that switching neighbours could move 21 to 24 nets into set or
-  reset pins by up to 0.74 of the supply, the worst two being links of the
-  core reset tree's repeater chain (``sg13g2_buf_8`` to ``sg13g2_buf_8``
-  over several hundred micrometres; run r30's log). On the routed layout
-  those two links couple under
-  3% of their capacitance, but other nets of the core reset tree couple up to
-  66% and of the scan enable tree up to 71% (``make control-coupling``, a
-  charge-sharing bound without the drivers). No noise analysis was run, and a
-  glitch there would clear flops or capture scan data.
+* Crosstalk noise is not analysed. Before and after detailed routing the
+  layout tool estimates that switching neighbours could move 16 to 24 nets
+  into set or reset pins by up to 0.74 of the supply (0.68 routed), the
+  worst named being links of the core reset tree's repeater chain
+  (``sg13g2_buf_8`` to ``sg13g2_buf_8`` over several hundred micrometres;
+  run r30's log). On the routed layout the named links couple under 3% of
+  their capacitance, but other nets of the core reset tree couple up to 66%
+  and of the scan enable tree up to 71% (``make control-coupling``, a
+  charge-sharing bound without the drivers). No noise analysis was run, and
+  a glitch there would clear flops or capture scan data.
 * No chip-level run has used the abstract or the timing models, so neither
   has been compared with flat timing of the block inside a chip.
 * The layout tool leaves path exceptions with ``-through`` or ``-to`` out of

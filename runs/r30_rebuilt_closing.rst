@@ -136,12 +136,12 @@ A noise estimate that nothing checks
 
 Reading this run's layout log (lines in ``tools/README.rst``, Warnings read but not acted on): the layout tool's
 design repair, at the detailed placement, clock tree and global routing stages, estimates that switching
-neighbours could move 21, 21 and 24 nets into set or reset pins by up to 0.74 of the supply, the worst on
-``control_repeater_net_117`` and ``control_repeater_net_116``: links of the core reset tree's repeater chain,
+neighbours could move 21, 21 and 24 nets into set or reset pins by up to 0.74 of the supply, and in the ECO stage,
+on the routed layout, 16 nets by up to 0.68; the worst are ``control_repeater_net_117``, ``_116`` and ``_121``:
+links of the core reset tree's repeater chain,
 from one ``sg13g2_buf_8`` to the next over several hundred micrometres (``control_repeater_117`` stands at
 (723.84, 945.00) um and ``control_repeater_118`` at (792.96, 1330.56) um). The tree's nets are kept from the
-repairs, the flow does not repair for noise, no stage after global routing estimates it, and the sign-off
-measures no crosstalk noise. A glitch on the core reset would clear flops, and one on scan enable would
+repairs, the flow does not repair for noise, and the sign-off measures no crosstalk noise. A glitch on the core reset would clear flops, and one on scan enable would
 capture scan data in function.
 
 ``make control-coupling`` (commit ``ea0c9a0``) then read r30's final layout with the sign-off's slow extraction,
@@ -165,9 +165,10 @@ the rest (synchronizer outputs, the         14     40.00% (``net129819``, 26.1 f
 reset trees' roots, ``scan_en``)
 ==========================================  =====  ======================================  ===========================
 
-The core reset tree's leaves and branches reach 65.6% (``control_tree_2_net_2454``, 29.2 fF). The two links that
-the estimate named couple 2.7% (``control_repeater_net_116``, 4.4 of 158.9 fF) and 2.6% (``_117``, 3.7 of
-141.1 fF) once routed; others, such as ``control_repeater_net_17`` (80.4 of 120.7 fF, the largest part to
+The core reset tree's leaves and branches reach 65.6% (``control_tree_2_net_2454``, 29.2 fF). The three links that
+the estimate named couple 2.7% (``control_repeater_net_116``, 4.4 of 158.9 fF), 2.6% (``_117``, 3.7 of
+141.1 fF) and 2.4% (``_121``, 4.0 of 166.4 fF) on the final extraction, so the tool's estimate does not follow
+from their coupling, and how it is made was not found; others, such as ``control_repeater_net_17`` (80.4 of 120.7 fF, the largest part to
 functional nets and a bank's read data), couple far more. So the routed layout does not clear the concern: the
 bound stays high on many control nets, and no analysis with the drivers' strength and the aggressors' timing was
 run. It stays a weakness (README; integration notes, Not checked). The earlier runs' logs were not read for the

@@ -114,19 +114,20 @@ track over, and two other draws of the placer end 4 and 5 tracks over at the
 macro column's corners (run r27; the route check now holds the figure at
 zero). Keeping back one track less of Metal2 and Metal3 brought those draws
 to 1 and 3 tracks, but its closing run lost timing margin (run r28). The
-kit's DRC deck runs its extra rules only outside the whole sign-off, and
-the block misses the kit's minimum density rules, which the chip's fill must
-meet (below). Reading run r30's layout log also found a noise estimate
-that nothing checks: the layout tool's repair step estimates, before
-detailed routing, that switching neighbours could move 21 to 24 nets into
-set or reset pins by up to 0.74 of the supply, the worst two being links
-of the core reset tree's repeater chain. The tree's nets are kept from the repairs, the flow does
-not repair for noise, and the sign-off measures none (the log lines in
-`tools/README.rst`). On the routed layout `make control-coupling` finds
-those two links coupling under 3% of their capacitance, but other reset and
-scan enable nets coupling up to 66% and 71%, a bound by charge sharing that
-leaves out their drivers (run r30). No noise analysis was run; a glitch on
-the core reset would clear flops, so this stays open.
+kit's DRC deck runs its extra rules only outside the whole sign-off, and the
+block misses the kit's minimum density rules, which the chip's fill must
+meet (below). Reading run r30's layout log also found a noise estimate that
+nothing checks: the layout tool's repair step estimates, before and after
+detailed routing, that switching neighbours could move 16 to 24 nets into
+set or reset pins by up to 0.74 of the supply, the worst named being links
+of the core reset tree's repeater chain (0.68 on the routed layout). The
+tree's nets are kept from the repairs, the flow does not repair for noise,
+and the sign-off measures none (the log lines in `tools/README.rst`). On the
+routed layout `make control-coupling` finds the named links coupling under
+3% of their capacitance, but other reset and scan enable nets coupling up to
+66% and 71%, a bound by charge sharing that leaves out their drivers (run
+r30). No noise analysis was run; a glitch on the core reset would clear
+flops, so this stays open.
 
 B0 has no item of its own: its setup miss of run r18 (0.041 ns on a new
 stall path) is closed by the fetch-hold stage's new spare choice (run r20),
