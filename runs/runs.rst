@@ -70,7 +70,9 @@ r29    mutants check and A0    8               +0.114    0.000     +0.074     0 
 r30    closing layout rebuilt  8               +0.114    0.000     +0.074     0         0      3,408,650    96,799
        whole, A0 and B0
        sign-off, replaced
-       machine; density rules
+       machine; density
+       rules, control net
+       coupling
 =====  ======================  ==============  ========  ========  =========  ========  =====  ===========  =======
 
 From r07 on, slack comes from extracted wires: r07's from the layout tool's
