@@ -425,15 +425,32 @@ module xsfe_tb;
   task automatic run_workload();
     real rate;
     int window;
+    int beats;
+    int first_beat;
+    int last_beat;
     run_stream(100);
     window = u_lanes.last_group_cycle - u_lanes.first_group_cycle + 1;
     rate = real'(u_lanes.fewest_groups()) / real'(window);
+
+    // input words a cycle, first accepted beat to last
+    beats = 0;
+    first_beat = -1;
+    last_beat = -1;
+    for (int i = 0; i < u_source.lines; i++)
+      if (u_source.kind_of(i) == 4'h0 || u_source.kind_of(i) == 4'h1) begin
+        if (first_beat < 0)
+          first_beat = i;
+        last_beat = i;
+        beats++;
+      end
     for (int l = 0; l < LANES; l++) begin
       $display("lane %0d: %0d code groups in %0d jobs", l, u_lanes.lane_groups[l], u_lanes.job_starts[l]);
       if (u_lanes.lane_groups[l] == 0)
         fail($sformatf("lane %0d got no work in the sustained run", l));
     end
     $display("FIGURE lane_groups_per_cycle %0.3f", rate);
+    $display("FIGURE input_words_per_cycle %0.3f",
+             real'(beats) / real'(u_source.accept_cycle[last_beat] - u_source.accept_cycle[first_beat] + 1));
     $display("FIGURE workload_start_ns %0d", longint'(u_lanes.first_group_time));
     $display("FIGURE workload_end_ns %0d", longint'(u_lanes.last_group_time));
   endtask
