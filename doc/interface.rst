@@ -142,7 +142,9 @@ answered ACCEPTED, unless the core is in reset, when it is answered ERROR and
 not performed. Each later frame with the same command and register address
 polls it: ACCEPTED while it runs, then DONE (with the read data for a read)
 once the core has performed it, or ERROR if it ended with an error. The node
-is idle again after it has answered DONE or ERROR. A frame with another
+is idle again after it has answered DONE or ERROR, since ``clk_ring`` is never
+faster than ``clk_core`` (Otranto-XSFE specification, Clocks, resets and
+modes). A frame with another
 command or register address is answered BUSY while an access is outstanding or
 unreported. An access usually completes within six ring cycles of its first
 frame. A frame that is cut short is not acted on. Its bytes pass as the node
@@ -166,8 +168,10 @@ address  name                   access  reset  content
                                                below
 0x04     ``DROPS``              RW      0x00   precincts dropped by errors,
                                                saturating at 255; any write clears it
-0x05     ``LANE_ENABLE_UPPER``  RW      ones   only when ``LANES`` is above 8: bit i
-                                               enables lane 8 + i; as built unmapped
+0x05     ``LANE_ENABLE_UPPER``  RW      below  only when ``LANES`` is above 8: bit i
+                                               enables lane 8 + i and resets to 1,
+                                               and bits above the lane count read 0
+                                               and ignore writes (as built unmapped)
 =======  =====================  ======  =====  ======================================
 
 ``STATUS`` bits:

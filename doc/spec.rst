@@ -81,11 +81,26 @@ then WGT, with skipped segments anywhere between SOC and the first SLH. A PIH,
 CDT or SLH length other than 26, 4 and 4 is a HEADER error. SOC, EOC or a
 second PIH, CDT or WGT inside the main header is a MARKER error. Any error in
 the main header makes the picture header invalid until the next main header
-without errors, and only such headers count in the picture count. Each SLH is followed by
+without errors, and only such headers count in the picture count. A main
+header is taken, and counted in the picture count, once the marker and length
+of its first SLH have been read. A wrong length there is a HEADER error that
+loses that slice, not the main header. Each SLH is followed by
 ``min(Hsl, remaining)`` precincts, where ``remaining`` counts the picture's
 ``ceil(Hf / 2)`` precincts not yet sent. After the last precinct of a slice the
 next marker must be SLH, or EOC after the picture's last slice. ``cs_tlast``
 must be set on the beat that carries the last byte of EOC.
+
+Some malformed streams have these outcomes:
+
+* A skipped main-header segment whose length is under 2 is a MARKER error,
+  and the picture header is invalid.
+* An SOC inside a main header is taken as a MARKER error. The parser then
+  hunts for the next SOC, so a valid main header that follows it is not found,
+  and that codestream is lost.
+* An EOC without ``cs_tlast`` on its beat ends the picture without error, and
+  the next codestream may start in the same beat.
+* Bytes after EOC in the ``cs_tlast`` beat set MARKER or TRUNCATED, which one
+  is free, and drop nothing.
 
 PIH body (after its length of 26):
 
@@ -166,6 +181,9 @@ Bitplane counts are coded in one of three ways.
   odd ``u < 2m``, and ``d = u - m`` for ``u > 2m``. Then
   ``e = min(p + d, 15)``.
 
+A count coded with more than 31 ones is not supported. Its group and the rest
+of its packet are then undefined.
+
 With significance coding on in a non-raw packet, the band's code groups are
 taken eight at a time (fewer at the band's end). One flag bit from the
 significance subpacket comes before each such significance group. A flag of 1
@@ -205,6 +223,12 @@ on a beat without ``cs_tlast``                         TRUNCATED
 a missing or unexpected marker                         MARKER
 =====================================================  =========
 
+A packet that meets both the LENGTH and the SIZE case sets both bits and drops
+its precinct once. A precinct is being parsed from its first byte to its last.
+An error after a slice header and before the first byte of its precinct drops
+nothing. A precinct whose last byte comes in a ``cs_tlast`` beat with no EOC
+after it is complete and decoded, and the missing EOC sets TRUNCATED.
+
 A packet's words are counted with each subpacket rounded up to whole words.
 Dropping a precinct aborts its running jobs, discards its queued and partly
 written packets, and returns their words and its line-store slot. Older
@@ -215,7 +239,9 @@ precinct) drops that precinct in the same way, and every dropped precinct
 counts once in ``DROPS``. The parser then scans the bytes for the next SLH
 marker (0xFF20), or SOC (0xFF10), which starts a new main header. While the
 picture header is invalid only SOC ends the scan. ``cs_tlast`` during the scan
-is not an error.
+is not an error. JPEG XS has no marker emulation prevention, so a 0xFF20 or
+0xFF10 in the bytes that a scan skips may be taken as a marker, and what is
+decoded from it is then free.
 
 A beat whose ``cs_tkeep`` is not all ones without ``cs_tlast`` is discarded. A
 ``cs_tlast`` beat whose kept bytes are not a run from bit 0 ends the
@@ -226,8 +252,13 @@ counts of the dropped precinct.
 
 A flush (``CONTROL`` bit 0) drops every precinct that is buffered or running,
 of every slice, clears every lane's end-of-subpacket flag, and resumes at the
-next SLH that has not yet been parsed. Precinct numbers start again at 0, as
-after a reset, and the slice sequence number goes on counting. A beat that a lane already presents is still held until it is
+next SLH or SOC not yet parsed. A flush inside a main header makes that header
+invalid, so decoding resumes at the next SOC and no error bit is set. The
+parser may lag the port by the ingress register, the 4-word FIFO and its
+16-byte window, and the flush reaches it a cycle after the write, so an SLH in
+the last 8 words accepted before the flush may or may not count as parsed.
+Precinct numbers start again at 0, as after a reset, and the slice sequence
+number goes on counting. A beat that a lane already presents is still held until it is
 taken, as the port rules require.
 
 Each lane marks where old and new data meet with a header beat: before the
@@ -315,6 +346,15 @@ Input and parsing
 depends only on the FIFO's fill. The parser keeps a 16-byte window, takes up to
 8 bytes a cycle from it and refills it a word at a time. Headers are decoded a
 field group a cycle. Subpacket bytes go straight to the splitter, 8 a cycle.
+
+The port takes one word a cycle while the FIFO has room, which is how the
+block meets the requirement that the input takes one word per cycle. The
+parser spends a cycle on each marker and header field group, and a cycle that
+ends a subpacket takes only that subpacket's last bytes, so a long stream is
+taken more slowly. In the sustained workload at 2 bits per sample the port
+takes 0.911 words a cycle (run r31, bench `workload`), with the lanes below their own
+rate. The 6 code groups a cycle that eight lanes need at 0.75 each take less
+than a word a cycle at 2 bits per sample.
 
 Splitter and banks
 ~~~~~~~~~~~~~~~~~~
@@ -418,6 +458,10 @@ clock         port          func                 shift
 ``clk_core``  ``clk_core``  6.45 ns (155 MHz)    40 ns (25 MHz)
 ``clk_ring``  ``clk_ring``  40 ns, asynchronous  40 ns
 ============  ============  ===================  ==============
+
+``clk_ring`` must not be faster than ``clk_core``. With a faster ring clock a
+new access right after DONE can be answered BUSY, while the core's acknowledge
+is still falling.
 
 In ``shift`` mode ``scan_mode`` is 1, so each ``reset_sync`` passes its raw
 reset port, and ``scan_en`` is 1 while the chains shift, which also forces every
@@ -607,7 +651,9 @@ A0 (Lanes), so a held lane decodes nothing more of its job and stays held
 until a flush or a core reset. Its precinct is never released, so the front
 end soon stops taking the stream (``cs_tready`` low) and ``STATUS`` BUSY stays
 set. No code group is decoded with the flag set, so no B0 beat carries the
-overrun bit of its tag.
+overrun bit of its tag. A held lane sends the groups before the first one whose
+bits pass the end. When the count subpacket runs out, the group just before it
+may be held as well, because counts are decoded a group ahead.
 
 One case ends a hold without a flush. When an error drops the precinct of the
 held job, the job is aborted as every job of a dropped precinct is, and the
