@@ -38,15 +38,15 @@ level ``Nlx + 1 - i``. A band line holds ``ceil(width / 4)`` code groups of four
 coefficients. At ``W`` = 2048 and ``Nlx`` = 5 the eight bands hold 16, 16, 32,
 64, 128, 256, 256 and 256 code groups, 1024 in all.
 
-Each precinct carries four packets, each holding one line of one or more bands
-(ISO/IEC 21122-1, JPEG XS low-latency lightweight image coding system, Part 1:
-Core coding system, the clause on precincts and packets). Packet 0 holds line 0 of the
-bands made by horizontal decomposition alone (bands 0 to Nlx-1), packet 1 holds
-HL1, packet 2 LH1 and packet 3 HH1. At 2048 samples each packet holds 256 code
-groups. The grouping of the horizontal-only bands into one packet rests on an
-earlier reading of the standard's packet inclusion rule. The clause text was
-not at hand while this was written, so the grouping stands as an open item in
-the sign-off's pending list until it is checked.
+A precinct carries up to four packets, each holding one line of one or more
+bands (ISO/IEC 21122-1, JPEG XS low-latency lightweight image coding system,
+Part 1: Core coding system, the clause on precincts and packets). Packet 0 holds
+line 0 of the bands made by horizontal decomposition alone (bands 0 to Nlx-1),
+packet 1 holds HL1, packet 2 LH1 and packet 3 HH1. At 2048 samples each packet
+holds 256 code groups. A packet is coded only if its bands have a line in the
+precinct. LH1 and HH1 have ``floor(Hf / 2)`` lines, so the last precinct of a
+picture whose height ``Hf`` is odd carries packets 0 and 1 only, and every
+other precinct carries all four.
 
 Packet k of every precinct is stored in bank group k and decoded by one lane as
 one job.
@@ -54,9 +54,10 @@ one job.
 Codestream syntax
 -----------------
 
-The markers, field layouts and codes below are this block's specification.
-They follow the structure of ISO/IEC 21122-1 but were written without its text
-at hand, so they stand in the sign-off's pending list until they are checked
+The markers, field layouts and codes below, with the packets of a precinct
+above, are this block's specification. They agree with the source of an
+open-source decoder of ISO/IEC 21122-1, but the standard's own text was not at
+hand, so they stand in the sign-off's pending list until they are checked
 against it, and a codestream from another encoder must be checked against them.
 
 Bytes are taken in stream order. Multi-byte fields are big-endian, and bit
@@ -135,11 +136,14 @@ CDT must have length 4 and hold ``B[0]`` = 12, ``sx`` = 1 and ``sy`` = 1.
 WGT must have length ``2 + 2 * (Nlx + 3)`` and holds ``G[b]`` then ``P[b]``,
 one byte each, band by band in order.
 
-A precinct starts with its header: ``Lprc`` (24 bits, the bytes of its four
-packets that follow the header, padding included), ``Q`` (8), ``R`` (8), and
-``D[b]`` (2 bits a band, band 0 first), padded with zero bits to a byte
-boundary. Bit 1 of ``D[b]`` selects vertical prediction, bit 0 significance
-coding. Each packet starts with a packet header:
+A precinct starts with its header: ``Lprc`` (24 bits, the bytes of its packets
+that follow the header, padding included), ``Q`` (8), ``R`` (8), and ``D[b]``
+(2 bits a band, band 0 first, each most significant bit first), padded with
+zero bits to a byte boundary. The header holds ``D[b]`` for every band, also in
+a precinct that carries no packet for the band. Bit 0 of ``D[b]`` selects
+vertical prediction and bit 1 significance coding, so ``D[b]`` = 1 is vertical
+prediction alone and ``D[b]`` = 2 significance coding alone. Each packet starts
+with a packet header:
 
 ========  ==============================  =============================
 field     short header (Lh = 0, 5 bytes)  long header (Lh = 1, 7 bytes)
@@ -153,9 +157,9 @@ Lsgn      11                              15
 The packet's subpackets follow in order: significance, bitplane count, data and
 sign. ``Lcnt``, ``Ldat`` and ``Lsgn`` give the last three in bytes. The
 significance subpacket has ``ceil(F / 8)`` bytes, where ``F`` counts one flag
-for every significance group of every band of the packet whose ``D[b]`` bit 0
-is set; a raw packet has none. Bytes of ``Lprc`` that are left after the fourth
-packet are padding and are skipped.
+for every significance group of every band of the packet whose ``D[b]`` bit 1
+is set. A raw packet has no significance subpacket. Bytes of ``Lprc`` that are
+left after the precinct's last packet are padding and are skipped.
 
 The truncation position of band b is
 ``T[b] = clamp(Q - G[b] - r[b], 0, 15)``, where ``r[b]`` is 1 if ``P[b] < R``
@@ -177,8 +181,8 @@ Bitplane counts are coded in one of three ways.
 * Vertical prediction: with ``top`` the count ``e`` of the same code group in
   the same band of the previous precinct, the predictor is
   ``p = max(top, T)`` and ``m = p - T``. The unary number ``u`` gives the
-  difference ``d``: ``d = -u/2`` for even ``u <= 2m``, ``d = (u + 1)/2`` for
-  odd ``u < 2m``, and ``d = u - m`` for ``u > 2m``. Then
+  difference ``d``: ``d = -(u + 1)/2`` for odd ``u <= 2m``, ``d = u/2`` for
+  even ``u <= 2m``, and ``d = u - m`` for ``u > 2m``. Then
   ``e = min(p + d, 15)``.
 
 A count coded with more than 31 ones is not supported. Its group and the rest
@@ -293,8 +297,9 @@ when every job of precinct N-3 and of every older precinct is done. So at most t
 once, twelve jobs in all, and the slot of precinct N-4, which only N-3 read
 as its line above, is free for N. Dispatch keeps a table of eight precinct
 entries indexed by ``N mod 8``. The front end opens a precinct only when an
-entry is free, and an entry is freed when all four jobs of its precinct and of
-every older precinct are done.
+entry is free, and an entry is freed when every job of its precinct and of
+every older precinct is done, whether the precinct carries four packets or
+two.
 
 Line store and progress counts
 ------------------------------
