@@ -2,6 +2,8 @@ import argparse
 import os
 import textwrap
 
+import numpy as np
+
 import xsfe_encode as encode
 import xsfe_model as model
 from xsfe_encode import Fault, PictureConfig
@@ -163,8 +165,8 @@ def header():
 
 
 def mixed():
-    case = Case("mixed", "Five codestreams with Nlx 1 to 5, odd widths, long packet headers, raw packets, "
-                "padding after packets and skipped CAP and COM segments.")
+    case = Case("mixed", "Five codestreams with Nlx 1 to 5, odd widths, one odd height, long packet headers, "
+                "raw packets, padding after packets and skipped CAP and COM segments.")
     case.add(encode.encode(PictureConfig(
         width=67, height=6, nlx=1, slice_height=2, long_headers=True, raw=0.3, padding=(0, 7),
         segments={"soc": [(encode.CAP, bytes(2))], "wgt": [(encode.COM, b"\0\1otranto")]}, seed=61)))
@@ -231,8 +233,56 @@ def registers():
         .gap(600, model.FLUSH).add(second)
 
 
+def coding_modes():
+    # precinct 1 repeats precinct 0 at a fixed Q, so every predicted count equals its predictor and codes u = 0,
+    # and the case does not depend on the vertical code's map
+    picture = encode.encode(PictureConfig(width=256, height=4, nlx=5, slice_height=2, raw="never",
+                                          quantization=(6, 0), precinct_modes={0: 2, 1: 1}, repeats={1: 0},
+                                          seed=111))
+    return Case("coding_modes", "One slice of two precincts 256 samples wide. Precinct 0 has D[b] = 2 in every "
+                "band (significance coding) and precinct 1 has D[b] = 1 (vertical prediction), with precinct 0's "
+                "coefficients again.").add(picture)
+
+
+def prediction_steps(picture):
+    first, second = picture.precincts
+    steps = []
+    for band in range(len(second.counts)):
+        predictors = np.maximum(first.counts[band], second.truncation[band])
+        differences = second.counts[band] - predictors
+        margins = predictors - second.truncation[band]
+        steps.append((int(np.sum((differences == -1) & (margins > 0))), int(np.sum(differences == 1))))
+    return steps
+
+
+def prediction():
+    # precinct 1 uses D[b] = 3, which both bit orders read alike, so the case depends only on the vertical code
+    bands = 5
+    for seed in range(121, 200):
+        picture = encode.encode(PictureConfig(width=512, height=4, nlx=2, slice_height=2, raw="never",
+                                              gains=[0] * bands, priorities=[0] * bands, quantization=(2, 0),
+                                              precinct_modes={0: 0, 1: 3}, seed=seed))
+        first = picture.precincts[0]
+        above = all(np.all(counts > first.truncation[band]) for band, counts in enumerate(first.counts))
+        if above and all(below and over for below, over in prediction_steps(picture)):
+            break
+    else:
+        raise AssertionError("no seed gives counts one below and one above their predictors in every band")
+    return Case("prediction", "One slice of two precincts 512 samples wide with Nlx 2, G[b] = P[b] = 0 and Q = 2. "
+                "Precinct 0 has no prediction and every count above T. Precinct 1 predicts every band, with "
+                "significance coding, and every band has counts one below and one above their "
+                "predictors.").add(picture)
+
+
+def odd_height():
+    picture = encode.encode(PictureConfig(width=192, height=3, nlx=2, slice_height=1, significance=0.0, seed=131))
+    return Case("odd_height", "A picture 192 samples wide and 3 lines high with Nlx 2 in slices of one precinct. "
+                "Precinct 1, the last, carries packets 0 and 1 only, and EOC follows in the beat with "
+                "cs_tlast.").add(picture)
+
+
 RUNS = [workload, idle, fetch, backpressure, errors, truncated, header, mixed, overrun, reset_core,
-        reset_ring, registers]
+        reset_ring, registers, coding_modes, prediction, odd_height]
 
 RUNS_B0 = [overrun_b0]
 
@@ -249,6 +299,9 @@ EXPECTED = {
     "reset_core": (0, 0),
     "reset_ring": (0, 0),
     "registers": (model.LENGTH, 1),
+    "coding_modes": (0, 0),
+    "prediction": (0, 0),
+    "odd_height": (0, 0),
 }
 
 
@@ -402,8 +455,9 @@ Expectation file
 ----------------
 
 ``NAME.expect.hex`` holds one line of 25 hex digits (100 bits) a record. Jobs
-are listed in codestream order, four a precinct, each followed by its code
-groups.
+are listed in codestream order, one for each packet of a precinct, each
+followed by its code groups. A precinct has four packets, or two (packets 0
+and 1) when it is the last of a picture of odd height.
 
 Job record (bits 99:96 = ``1``):
 

@@ -33,6 +33,8 @@ class PictureConfig:
     significance: float = 1.0
     raw: object = "auto"
     padding: tuple = (0, 0)
+    precinct_modes: dict = field(default_factory=dict)
+    repeats: dict = field(default_factory=dict)
     segments: dict = field(default_factory=dict)
     gains: list | None = None
     priorities: list | None = None
@@ -197,7 +199,7 @@ def unary_codes(counts, predictors, truncation_position, vertical):
     difference = counts - predictors
     return np.where(difference == 0, 0,
                     np.where(difference > margin, difference + margin,
-                             np.where(difference > 0, 2 * difference - 1, -2 * difference)))
+                             np.where(difference > 0, 2 * difference, -2 * difference - 1)))
 
 
 def vertical_code(count, predictor, truncation_position):
@@ -206,9 +208,9 @@ def vertical_code(count, predictor, truncation_position):
     if difference == 0:
         return 0
     if 0 < difference <= margin:
-        return 2 * difference - 1
+        return 2 * difference
     if difference < 0:
-        return -2 * difference
+        return -2 * difference - 1
     return difference + margin
 
 
@@ -329,13 +331,15 @@ class Encoder:
         pictures = source(config.width, config.height, config.nlx, self.rng)
         self.values = [[limit(bands[band], self.groups[band]) for band in range(self.bands)]
                        for bands in pictures]
+        for index, original in config.repeats.items():
+            self.values[index] = self.values[original]
         self.faults = list(config.faults)
 
     def faults_of(self, kind, precinct=None):
         return [fault for fault in self.faults
                 if fault.kind == kind and (precinct is None or fault.precinct == precinct)]
 
-    def choose_modes(self, first):
+    def choose_modes(self, index, first):
         vertical = [not first and self.rng.random() < self.config.vertical for _ in range(self.bands)]
         significance = [bool(self.rng.random() < self.config.significance) for _ in range(self.bands)]
         raw_choice = []
@@ -344,9 +348,13 @@ class Encoder:
                 raw_choice.append(self.config.raw)
             else:
                 raw_choice.append("always" if self.rng.random() < self.config.raw else "never")
+        if index in self.config.precinct_modes:
+            mode = self.config.precinct_modes[index]
+            vertical = [bool(mode & 1)] * self.bands
+            significance = [bool(mode & 2)] * self.bands
         return vertical, significance, raw_choice
 
-    def plan(self, values, q, r, top, vertical, significance, raw_choice):
+    def plan(self, values, q, r, top, vertical, significance, raw_choice, packets):
         truncations = [model.truncation(q, r, self.gains[band], self.priorities[band])
                        for band in range(self.bands)]
         plans = [plan_band(values[band], truncations[band],
@@ -354,7 +362,7 @@ class Encoder:
                  for band in range(self.bands)]
         size = model.precinct_header_bytes(self.nlx)
         raw = []
-        for packet in range(4):
+        for packet in packets:
             packet_plans = [plans[band] for band in model.packet_bands(self.nlx, packet)]
             coded, _ = packet_sizes(packet_plans, False, self.config.long_headers)
             uncoded, _ = packet_sizes(packet_plans, True, self.config.long_headers)
@@ -364,17 +372,18 @@ class Encoder:
             size += uncoded if use_raw else coded
         return truncations, plans, raw, size
 
-    def rate_control(self, values, top, vertical, significance, raw_choice):
+    def rate_control(self, values, top, vertical, significance, raw_choice, packets):
         if self.config.quantization is not None:
             q, r = self.config.quantization
-            return (q, r) + self.plan(values, q, r, top, vertical, significance, raw_choice)
-        budget = int(self.config.bits_per_sample * 2 * self.config.width / 8)
+            return (q, r) + self.plan(values, q, r, top, vertical, significance, raw_choice, packets)
+        lines = 2 if len(packets) == 4 else 1
+        budget = int(self.config.bits_per_sample * lines * self.config.width / 8)
         best = None
         smallest = None
         # the size falls as q rises, so each r stops at its first q that fits
         for r in range(0, self.bands + 1):
             for q in range(0, 16 + max(self.gains) + 1):
-                planned = self.plan(values, q, r, top, vertical, significance, raw_choice)
+                planned = self.plan(values, q, r, top, vertical, significance, raw_choice, packets)
                 size = planned[3]
                 if smallest is None or size < smallest[0]:
                     smallest = (size, q, r, planned)
@@ -387,8 +396,10 @@ class Encoder:
 
     def precinct(self, index, slice_number, first, top):
         values = self.values[index]
-        vertical, significance, raw_choice = self.choose_modes(first)
-        q, r, truncations, plans, raw, _ = self.rate_control(values, top, vertical, significance, raw_choice)
+        present = model.present_packets(self.config.height, index)
+        vertical, significance, raw_choice = self.choose_modes(index, first)
+        q, r, truncations, plans, raw, _ = self.rate_control(values, top, vertical, significance, raw_choice,
+                                                             present)
         header_vertical = list(vertical)
         for fault in self.faults_of("vertical_first", index):
             if not first:
@@ -396,7 +407,7 @@ class Encoder:
             header_vertical[fault.amount] = True
 
         packets = []
-        for packet in range(4):
+        for packet in present:
             bands = model.packet_bands(self.nlx, packet)
             packet_plans = [plans[band] for band in bands]
             subpackets = pack_packet(packet_plans, raw[packet], self.config.long_headers)
@@ -441,16 +452,17 @@ class Encoder:
             written_length = length | (fault.amount or 0x10000)
         modes = 0
         for band in range(self.bands):
-            modes = (modes << 2) | (int(header_vertical[band]) << 1) | int(significance[band])
+            modes = (modes << 2) | (int(significance[band]) << 1) | int(header_vertical[band])
         mode_bytes = model.precinct_header_bytes(self.nlx) - 5
         modes <<= 8 * mode_bytes - 2 * self.bands
         head = written_length.to_bytes(3, "big") + bytes([q, r]) + modes.to_bytes(mode_bytes, "big")
 
+        coded = {band for packet in present for band in model.packet_bands(self.nlx, packet)}
         encoded = EncodedPrecinct(
             index=index, slice=slice_number, first=first, q=q, r=r, truncation=truncations,
             vertical=vertical, significance=significance, raw=raw,
-            coefficients=[plans[band]["quantized"] for band in range(self.bands)],
-            counts=[plans[band]["counts"] for band in range(self.bands)],
+            coefficients=[plans[band]["quantized"] if band in coded else None for band in range(self.bands)],
+            counts=[plans[band]["counts"] if band in coded else None for band in range(self.bands)],
         )
         spans = []
         position = len(head)

@@ -61,6 +61,13 @@ def packet_bands(nlx, packet):
     return [nlx + packet - 1]
 
 
+# LH1 and HH1 have floor(Hf / 2) lines, so the last precinct of an odd-height picture codes no packet for them
+def present_packets(height, index):
+    if index < height // 2:
+        return [0, 1, 2, 3]
+    return [0, 1]
+
+
 def truncation(q, r, gain, priority):
     refinement = 1 if priority < r else 0
     return max(0, min(15, q - gain - refinement))
@@ -249,10 +256,10 @@ def vertical_count(u, predictor, truncation_position):
     margin = predictor - truncation_position
     if u > 2 * margin:
         difference = u - margin
-    elif u % 2 == 0:
-        difference = -(u // 2)
+    elif u % 2 == 1:
+        difference = -((u + 1) // 2)
     else:
-        difference = (u + 1) // 2
+        difference = u // 2
     return min(predictor + difference, 15)
 
 
@@ -405,6 +412,7 @@ class Decoder:
         self.slice = None
         self.precincts_left = 0
         self.first_in_slice = False
+        self.picture_precinct = 0
         self.next_number = 0
         self.current = None
         self.previous = None
@@ -711,6 +719,7 @@ class Decoder:
             "picture": self.picture_count,
         }
         self.slice_counter = (self.slice_counter + 1) % 256
+        self.picture_precinct = self.slices_seen * header.slice_height
         self.slices_seen += 1
         self.precincts_left = min(header.slice_height, remaining)
         self.first_in_slice = True
@@ -736,6 +745,7 @@ class Decoder:
 
     def precinct(self):
         header = self.header
+        packets = present_packets(header.height, self.picture_precinct)
         precinct = Precinct(
             number=self.next_number,
             slice_sequence=self.slice["sequence"],
@@ -744,7 +754,7 @@ class Decoder:
             first_slice=self.slice["first"],
             segment=self.segment,
             origin=self.origin_of(self.position),
-            jobs=[Job(packet=packet) for packet in range(4)],
+            jobs=[Job(packet=packet) for packet in packets],
         )
         self.result.precincts.append(precinct)
         self.current = precinct
@@ -764,8 +774,8 @@ class Decoder:
         significance = []
         for band in range(header.bands):
             mode = (modes >> (2 * (header.bands - 1 - band))) & 3
-            vertical.append(bool(mode & 2))
-            significance.append(bool(mode & 1))
+            vertical.append(bool(mode & 1))
+            significance.append(bool(mode & 2))
         precinct.q = q
         precinct.r = r
         if length > PRECINCT_BYTES_MAX:
@@ -780,7 +790,7 @@ class Decoder:
         used = 0
         header_length = packet_header_bytes(header.long_headers)
         data_width, count_width, sign_width = packet_field_widths(header.long_headers)
-        for packet in range(4):
+        for slot, packet in enumerate(packets):
             value = self.take_number(header_length)
             total_width = 8 * header_length
             raw = bool(value >> (total_width - 1))
@@ -806,7 +816,7 @@ class Decoder:
                      for band in bands]
             job = decode_packet(body, lengths, raw, codes, self.previous or {}, precinct.number, packet,
                                 self.stepping)
-            precinct.jobs[packet] = job
+            precinct.jobs[slot] = job
             if job.hold is not None:
                 self.result.holds += 1
                 self.held.append((len(self.result.precincts) - 1, precinct))
@@ -817,6 +827,7 @@ class Decoder:
 
         self.current = None
         self.next_number = (self.next_number + 1) % TABLE_ENTRIES
+        self.picture_precinct += 1
         self.previous = counts
         self.precincts_left -= 1
         self.first_in_slice = False

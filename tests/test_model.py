@@ -32,6 +32,9 @@ def assert_round_trip(picture, precincts):
         assert not decoded.droppable
         coefficients = decoded.coefficients
         for band, values in enumerate(encoded.coefficients):
+            if values is None:
+                assert band not in coefficients, (encoded.index, band)
+                continue
             assert coefficients[band] == [int(value) for value in values], (encoded.index, band)
         for job in decoded.jobs:
             assert job.overrun is None
@@ -45,10 +48,13 @@ def good_precincts(result):
 
 # hand-assembled codestream
 
-def hand_codestream():
+# the mode byte 0x80 is D = 2 in band 0 (significance coding), 0xc0 is D = 3 (prediction and significance), and
+# the second precinct's first count word 0x0100 codes u = 1 for group 7, one below its predictor of 3
+def hand_codestream(first_modes="80", height=4):
     main = bytes.fromhex(
         "ff10"
-        "ff12001a" "00000000" "0000" "0000" "0040" "0004" "0000" "0002" "01" "04" "08" "14" "84" "00" "11" "04"
+        "ff12001a" "00000000" "0000" "0000" "0040" f"{height:04x}" "0000" "0002"
+        "01" "04" "08" "14" "84" "00" "11" "04"
         "ff1300040c11"
         "ff14000a" "0200" "0001" "0002" "0003"
         "ff2000040000")
@@ -56,9 +62,11 @@ def hand_codestream():
         + bytes.fromhex("8000002000" "33333332") \
         + bytes.fromhex("0001001001" "8000" "80" "80") \
         + bytes.fromhex("0000000800" "00")
-    first = bytes.fromhex("000024" "03" "00" "40") + packets + bytes(2)
-    second = bytes.fromhex("000022" "03" "00" "c0") \
-        + bytes.fromhex("000100100100" "0180" "90" "40") + packets[10:]
+    first = bytes.fromhex("000024" "03" "00" + first_modes) + packets + bytes(2)
+    second_packets = bytes.fromhex("000100100100" "0100" "90" "40") + packets[10:]
+    if height % 2:
+        second_packets = second_packets[:19]
+    second = len(second_packets).to_bytes(3, "big") + bytes.fromhex("03" "00" "c0") + second_packets
     return main + first + second + bytes.fromhex("ff11")
 
 
@@ -77,6 +85,19 @@ def test_hand_codestream():
             assert [value for _, value in job.groups] == data[packet]
     assert result.precincts[1].jobs[0].counts[0] == [1] * 7 + [2]
     assert result.precincts[0].jobs[1].counts[1] == [3] * 8
+
+
+def test_hand_codestream_reads_bit_0_as_prediction():
+    result = model.decode_bytes(hand_codestream(first_modes="40"))
+    assert result.status == model.HEADER and result.drops == 1
+    assert all(not job.groups for precinct in result.precincts for job in precinct.jobs)
+
+
+def test_hand_codestream_of_odd_height():
+    result = model.decode_bytes(hand_codestream(height=3))
+    assert result.status == 0 and result.drops == 0 and not result.notes
+    assert [[job.packet for job in precinct.jobs] for precinct in result.precincts] == [[0, 1, 2, 3], [0, 1]]
+    assert result.precincts[1].jobs[0].groups == model.decode_bytes(hand_codestream()).precincts[1].jobs[0].groups
 
 
 def test_band_sizes():
@@ -123,12 +144,43 @@ def test_rate_control_meets_budget():
         assert 900 <= precinct.end - precinct.offset <= 1024
 
 
+def test_vertical_code_table():
+    # predictor 5 above T = 2: odd u steps down, even u steps up, and past 2m the code counts up alone
+    decoded = [model.vertical_count(u, 5, 2) for u in range(10)]
+    assert decoded == [5, 4, 6, 3, 7, 2, 8, 9, 10, 11]
+    assert [model.vertical_count(u, 4, 4) for u in range(3)] == [4, 5, 6]
+    assert [encode.vertical_code(count, 5, 2) for count in range(2, 12)] == [5, 3, 1, 0, 2, 4, 6, 7, 8, 9]
+
+
 def test_vertical_code_inverts():
     for truncation_position in range(16):
         for predictor in range(truncation_position, 16):
             for count in range(truncation_position, 16):
                 code = encode.vertical_code(count, predictor, truncation_position)
                 assert model.vertical_count(code, predictor, truncation_position) == count
+
+
+def test_mode_bits_in_precinct_header():
+    picture = good(41, width=256, height=4, slice_height=2, raw="never", precinct_modes={0: 2, 1: 1})
+    result = model.decode_bytes(picture.data)
+    assert result.status == 0 and result.drops == 0
+    assert_round_trip(picture, result.precincts)
+    modes = [picture.data[precinct.offset + 5:precinct.offset + 7] for precinct in picture.precincts]
+    assert modes == [bytes([0xAA, 0xAA]), bytes([0x55, 0x55])]
+    for packet in range(4):
+        assert make_cases._subpacket_lengths(picture, 0, packet)[0] > 0
+        assert make_cases._subpacket_lengths(picture, 1, packet)[0] == 0
+
+
+@pytest.mark.parametrize("height", [1, 3, 5, 6])
+def test_packets_of_absent_band_lines(height):
+    picture = good(42, width=192, nlx=2, height=height, slice_height=2, significance=0.5)
+    result = model.decode_bytes(picture.data)
+    assert result.status == 0 and result.drops == 0 and not result.notes
+    assert_round_trip(picture, result.precincts)
+    packets = [[job.packet for job in precinct.jobs] for precinct in result.precincts]
+    short = [[0, 1]] if height % 2 else []
+    assert packets == [[0, 1, 2, 3]] * (height // 2) + short
 
 
 def test_tags():
