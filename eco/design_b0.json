@@ -73,7 +73,10 @@
       "+test=overrun",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=registers"
+      "+test=registers",
+      "+test=coding_modes",
+      "+test=prediction",
+      "+test=odd_height"
     ]
   },
   "spec": "doc/spec.rst",

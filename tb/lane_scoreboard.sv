@@ -44,6 +44,7 @@ module lane_scoreboard #(
   bit          job_done [MAX_JOBS];
   int unsigned job_first_cycle [MAX_JOBS];
   int          job_stretch [MAX_JOBS];
+  int          job_precinct_order [MAX_JOBS];
 
   // precincts dropped by errors, by their first job
   int          drops = 0;
@@ -110,6 +111,7 @@ module lane_scoreboard #(
   task automatic load(input string path);
     int line_index;
     int j;
+    int precincts;
     for (int i = 0; i < MAX_LINES; i++)
       expected[i] = {4'hE, 96'h0};
     $readmemh(path, expected);
@@ -117,6 +119,7 @@ module lane_scoreboard #(
     drops = 0;
     loaded = 0;
     line_index = 0;
+    precincts = 0;
     while (line_index < MAX_LINES) begin
       logic [99:0] record;
       record = expected[line_index];
@@ -148,9 +151,12 @@ module lane_scoreboard #(
       job_lane[j] = -1;
       job_shown[j] = 0;
       job_done[j] = 0;
-      if (job_packet[j] != 2'(j % 4))
+      if (job_packet[j] == 2'd0)
+        precincts++;
+      else if (j == 0 || job_packet[j] != job_packet[j - 1] + 2'd1)
         report($sformatf("%s line %0d: packet %0d out of order", path, line_index + 1, job_packet[j]));
-      if (job_droppable[j] && j % 4 == 0 && drops < MAX_DROPS) begin
+      job_precinct_order[j] = precincts - 1;
+      if (job_droppable[j] && job_packet[j] == 2'd0 && drops < MAX_DROPS) begin
         drop_job[drops] = j;
         drop_required[drops] = 1;
         for (int l = 0; l < LANES; l++)
@@ -188,7 +194,7 @@ module lane_scoreboard #(
   // a job of an earlier precinct than job j was dropped and lane l has not shown it
   function automatic bit drop_due(input int l, input int j);
     for (int d = 0; d < drops; d++)
-      if (!drop_taken[l][d] && drop_required[d] && drop_job[d] / 4 < j / 4)
+      if (!drop_taken[l][d] && drop_required[d] && job_precinct_order[drop_job[d]] < job_precinct_order[j])
         return 1;
     return 0;
   endfunction
@@ -197,7 +203,7 @@ module lane_scoreboard #(
     bit any;
     any = 0;
     for (int d = 0; d < drops; d++)
-      if (!drop_taken[l][d] && drop_job[d] / 4 < j / 4) begin
+      if (!drop_taken[l][d] && job_precinct_order[drop_job[d]] < job_precinct_order[j]) begin
         drop_taken[l][d] = 1;
         any = 1;
       end
@@ -220,8 +226,8 @@ module lane_scoreboard #(
   task automatic cut_window(input int gap);
     int seen;
     seen = 0;
-    for (int j = jobs - 4; j >= 0 && seen < 12; j -= 4)
-      if (job_stretch[j] == gap) begin
+    for (int j = jobs - 1; j >= 0 && seen < 12; j--)
+      if (job_packet[j] == 2'd0 && job_stretch[j] == gap) begin
         seen++;
         for (int d = 0; d < drops; d++)
           if (drop_job[d] == j)

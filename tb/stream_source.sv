@@ -138,8 +138,10 @@ module stream_source #(
   task automatic scan();
     int at;
     int width;
+    int height;
     int levels;
     int long_headers;
+    int picture_precinct;
     int line_index;
     bytes = 0;
     gap_count = 0;
@@ -169,8 +171,10 @@ module stream_source #(
     scanned_jobs = 0;
     scanned_precincts = 0;
     width = 0;
+    height = 0;
     levels = 0;
     long_headers = 0;
+    picture_precinct = 0;
     at = 0;
     while (at < bytes && scan_ok) begin
       int code;
@@ -187,19 +191,25 @@ module stream_source #(
         length = field(at + 2, 2);
         if (code == 8'h12) begin
           width = field(at + 4 + 8, 2);
+          height = field(at + 4 + 10, 2);
+          picture_precinct = 0;
           levels = field(at + 4 + 22, 1) >> 4;
           long_headers = field(at + 4 + 23, 1) >> 7;
         end
         at += 2 + length;
+        // the last precinct of an odd-height picture has no LH1 or HH1 line, so it carries packets 0 and 1 alone
         if (code == 8'h20) begin
-          while (at < bytes && field(at, 1) != 8'hFF && scan_ok)
-            scan_precinct(at, width, levels, long_headers);
+          while (at < bytes && field(at, 1) != 8'hFF && scan_ok) begin
+            scan_precinct(at, width, levels, long_headers, picture_precinct < height / 2 ? 4 : 2);
+            picture_precinct++;
+          end
         end
       end
     end
   endtask
 
-  task automatic scan_precinct(inout int at, input int width, input int levels, input int long_headers);
+  task automatic scan_precinct(inout int at, input int width, input int levels, input int long_headers,
+                               input int packets);
     int precinct_length;
     int header_bytes;
     int body;
@@ -216,7 +226,7 @@ module stream_source #(
       precinct_end_byte[scanned_precincts] = body + precinct_length;
     end
     scanned_precincts++;
-    for (int packet = 0; packet < 4; packet++) begin
+    for (int packet = 0; packet < packets; packet++) begin
       int raw;
       int data_bytes;
       int count_bytes;
@@ -242,7 +252,7 @@ module stream_source #(
       flags = 0;
       if (raw == 0)
         for (int band = first_band; band <= last_band; band++)
-          if (modes[band] & 1)
+          if (modes[band] & 2)
             flags += ((band_width(width, levels, band) + 3) / 4 + 7) / 8;
       cursor += (flags + 7) / 8 + count_bytes + data_bytes + sign_bytes;
       if (cursor > body + precinct_length || cursor > bytes) begin
