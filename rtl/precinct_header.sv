@@ -97,8 +97,8 @@ module precinct_header
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      band_vertical[b] = band_flags[15 - 2 * b];
-      band_significance[b] = band_flags[14 - 2 * b];
+      band_significance[b] = band_flags[15 - 2 * b];
+      band_vertical[b] = band_flags[14 - 2 * b];
       band_present[b] = 4'(b) < {1'b0, levels} + 4'd3;
     end
   end
