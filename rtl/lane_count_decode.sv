@@ -117,13 +117,13 @@ module lane_count_decode (
   assign below_sum = below_base - zero_place[4:0];
   assign above_sum = zero_place[4:0] + above_base;
 
-  // unary mapping as planes above T: min(u, limit), m - u/2 for even u <= 2m, min(m + (u + 1)/2, limit) for odd
+  // unary mapping as planes above T: min(u, limit), m - (u + 1)/2 for odd u <= 2m, min(m + u/2, limit) for even
   assign capped = (!terminated || zero_place > limit_edge) ? limit : zero_place[3:0] - pointer[3:0];
   assign above_capped = (zero_place >= headroom_edge) ? limit : above_sum[4:1];
 
   always_comb begin
     if (vertical && terminated && zero_place <= margin_edge) begin
-      unary_planes = (zero_place[0] ^ pointer[0]) ? above_capped : below_sum[4:1];
+      unary_planes = (zero_place[0] ^ pointer[0]) ? below_sum[4:1] : above_capped;
     end else begin
       unary_planes = capped;
     end
