@@ -243,9 +243,12 @@ precinct) drops that precinct in the same way, and every dropped precinct
 counts once in ``DROPS``. The parser then scans the bytes for the next SLH
 marker (0xFF20), or SOC (0xFF10), which starts a new main header. While the
 picture header is invalid only SOC ends the scan. ``cs_tlast`` during the scan
-is not an error. JPEG XS has no marker emulation prevention, so a 0xFF20 or
-0xFF10 in the bytes that a scan skips may be taken as a marker, and what is
-decoded from it is then free.
+is not an error. Where a marker is due and the next two bytes are not a
+marker that may stand there, the error takes only the first byte if it is not
+0xFF or if the second byte is 0xFF, and both bytes otherwise. A marker that
+follows a stray byte is therefore found by the scan. JPEG XS has no marker
+emulation prevention, so a 0xFF20 or 0xFF10 in the bytes that a scan skips may
+be taken as a marker, and what is decoded from it is then free.
 
 A beat whose ``cs_tkeep`` is not all ones without ``cs_tlast`` is discarded. A
 ``cs_tlast`` beat whose kept bytes are not a run from bit 0 ends the

@@ -168,6 +168,7 @@ module marker_parser (
   logic [7:0]       marker_code;
   logic [15:0]      marker_length;
   logic [3:0]       marker_need;
+  logic [3:0]       unexpected_take;
   logic [15:0]      weights_length;
   logic [3:0]       precinct_header_length;
   logic [3:0]       packet_header_length;
@@ -276,6 +277,9 @@ module marker_parser (
   assign precinct_header_length = (levels == 3'd1) ? 4'd6 : 4'd7;
   assign packet_header_length = long_headers ? 4'd7 : 4'd5;
 
+  // an unexpected code of 0xFF stays in the window, because it may start the marker that the scan looks for
+  assign unexpected_take = (marker_code == 8'hFF) ? 4'd1 : 4'd2;
+
   // packet header fields, subpackets in stream order
   always_comb begin
     field_raw = byte_at[0][7];
@@ -374,7 +378,7 @@ module marker_parser (
       plan_decided = 1'b0;
     end else if (byte_at[0] != 8'hFF) begin
       plan_marker_fault = 1'b1;
-      plan_take = 4'd2;
+      plan_take = 4'd1;
     end else if (last_position + 4'd1 < marker_need || bad_position < marker_need) begin
       plan_truncated = 1'b1;
       plan_take = flag_limit;
@@ -389,7 +393,7 @@ module marker_parser (
             plan_context = CONTEXT_MAIN;
           end else begin
             plan_marker_fault = 1'b1;
-            plan_take = 4'd2;
+            plan_take = unexpected_take;
           end
         end
         CONTEXT_RESUME: begin
@@ -456,7 +460,7 @@ module marker_parser (
             plan_context = CONTEXT_START;
           end else begin
             plan_marker_fault = 1'b1;
-            plan_take = 4'd2;
+            plan_take = unexpected_take;
           end
         end
       endcase
