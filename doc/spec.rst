@@ -302,7 +302,9 @@ as its line above, is free for N. Dispatch keeps a table of eight precinct
 entries indexed by ``N mod 8``. The front end opens a precinct only when an
 entry is free, and an entry is freed when every job of its precinct and of
 every older precinct is done, whether the precinct carries four packets or
-two.
+two. An entry counts only the packets that its precinct carries: the parser
+gives the index of the precinct's last packet when it opens the precinct, and
+the entry starts with the packets after that one marked done.
 
 Line store and progress counts
 ------------------------------
@@ -354,6 +356,8 @@ Input and parsing
 depends only on the FIFO's fill. The parser keeps a 16-byte window, takes up to
 8 bytes a cycle from it and refills it a word at a time. Headers are decoded a
 field group a cycle. Subpacket bytes go straight to the splitter, 8 a cycle.
+The parser closes a precinct after the last packet that the precinct carries
+(Supported codestreams) and the padding that ``Lprc`` leaves.
 
 The port takes one word a cycle while the FIFO has room, which is how the
 block meets the requirement that the input takes one word per cycle. The
@@ -361,8 +365,8 @@ parser spends a cycle on each marker and header field group, and a cycle that
 ends a subpacket takes only that subpacket's last bytes, so a long stream is
 taken more slowly. In the sustained workload at 2 bits per sample the port
 takes 0.911 words a cycle (run r31, bench run ``workload``), with the lanes
-below their own rate. The 6 code groups a cycle that eight lanes need at 0.75 each take less
-than a word a cycle at 2 bits per sample.
+below their own rate. The 6 code groups a cycle that eight lanes need at 0.75
+each take less than a word a cycle at 2 bits per sample.
 
 Splitter and banks
 ~~~~~~~~~~~~~~~~~~
@@ -764,8 +768,8 @@ flag that the header beat shows. Packed arrays index the packet's bands from
 every unit registers what it receives from another unit's region of the
 floorplan before it uses it in a long path.
 
-Front end to dispatch and banks (``subpacket_splitter`` and
-``precinct_header`` to ``lane_dispatch`` and ``bank_array``):
+Front end to dispatch and banks (``marker_parser``, ``subpacket_splitter``
+and ``precinct_header`` to ``lane_dispatch`` and ``bank_array``):
 
 ========================  =================================  ==========================================
 signal                    width                              meaning
@@ -777,6 +781,8 @@ signal                    width                              meaning
                                                              ``job_ready``)
 ``job_ready``             1                                  level from dispatch
 ``precinct_open``         1                                  the next precinct number is taken
+``precinct_last_packet``  2                                  level from the parser: the last packet of
+                                                             the precinct being parsed, 1 or 3
 ``precinct_drop``         1                                  the youngest open precinct is dropped
 ``precinct_table_ready``  1                                  level from dispatch: an entry is free
 ``group_release_valid``   4                                  group k gets words back

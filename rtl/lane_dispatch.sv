@@ -10,6 +10,7 @@ module lane_dispatch
   input  job_t                    job,
   output logic                    job_ready,
   input  logic                    precinct_open,
+  input  logic [1:0]              precinct_last_packet,
   input  logic                    precinct_drop,
   input  logic                    precinct_dropped,
   output logic                    precinct_table_ready,
@@ -40,6 +41,7 @@ module lane_dispatch
   logic                          table_empty;
   // front-end pulses, registered where they arrive, with the number of the youngest precinct for a drop
   logic                          open_pending;
+  logic [3:0]                    open_absent;
   logic                          drop_pending;
   logic                          dropped_pending;
   logic [2:0]                    table_tail_next;
@@ -56,7 +58,7 @@ module lane_dispatch
   assign table_empty = table_count == 4'd0;
   assign drop_live = drop_now & ~table_empty;
 
-  // the head entry is freed once its four jobs are done, unless it is the one being dropped
+  // the head entry is freed once every job of its precinct is done, unless it is the one being dropped
   assign head_advance = ~table_empty
                       & (table_done[table_head] == 4'hf)
                       & ~(drop_now & (table_head == drop_precinct));
@@ -69,11 +71,13 @@ module lane_dispatch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_pending <= 1'b0;
+      open_absent <= '0;
       drop_pending <= 1'b0;
       dropped_pending <= 1'b0;
       drop_precinct <= '0;
     end else begin
       open_pending <= precinct_open & ~flush;
+      open_absent <= 4'b1110 << precinct_last_packet;
       drop_pending <= precinct_drop & ~flush;
       dropped_pending <= precinct_dropped & ~flush;
       drop_precinct <= flush ? 3'd7 : table_tail_next - 3'd1;
@@ -130,7 +134,8 @@ module lane_dispatch
       for (int e = 0; e < TABLE_ENTRIES; e++) begin
         if (open_now && table_tail == 3'(e)) begin
           table_valid[e] <= 1'b1;
-          table_done[e] <= '0;
+          // packets that the precinct does not carry count as done
+          table_done[e] <= open_absent;
         end else if ((drop_live && drop_precinct == 3'(e)) || (head_advance && table_head == 3'(e))) begin
           table_valid[e] <= 1'b0;
           table_done[e] <= '0;

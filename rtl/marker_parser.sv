@@ -21,6 +21,7 @@ module marker_parser (
   output logic [1:0]      packet_index,
   output logic            first_precinct,
   output logic            precinct_close,
+  output logic [1:0]      precinct_last_packet,
   output logic            parser_error_in_precinct,
   output logic            front_abort,
   output logic            front_flush,
@@ -140,6 +141,7 @@ module marker_parser (
   // picture header and band geometry
   logic [11:0]      picture_width;
   logic [15:0]      total_precincts;
+  logic             height_odd;
   logic [15:0]      slice_height;
   logic [4:0][11:0] low_width;
   logic [11:0]      half_width;
@@ -156,6 +158,8 @@ module marker_parser (
 
   // packet progress
   logic [1:0]       packet;
+  logic [1:0]       last_packet;
+  logic             second_line_absent;
   logic [1:0]       subpacket;
   logic [3:1][15:0] subpacket_length;
   logic [3:0]       subpacket_nonzero;
@@ -665,7 +669,7 @@ module marker_parser (
           end
         end
         if (step_packet_end) begin
-          if (packet != 2'd3) begin
+          if (packet != last_packet) begin
             step_state = STATE_PACKET;
           end else if (padding_bytes != '0) begin
             step_state = STATE_PADDING;
@@ -893,6 +897,7 @@ module marker_parser (
     if (!rst_n) begin
       picture_width <= 12'd64;
       total_precincts <= '0;
+      height_odd <= 1'b0;
       slice_height <= 16'd1;
       levels <= 3'd1;
       long_headers <= 1'b0;
@@ -902,6 +907,7 @@ module marker_parser (
       if (picture_group_take && group_index == 2'd1) begin
         picture_width <= {byte_at[0][3:0], byte_at[1]};
         total_precincts <= {1'b0, byte_at[2], byte_at[3][7:1]} + {15'd0, byte_at[3][0]};
+        height_odd <= byte_at[3][0];
         slice_height <= {byte_at[6], byte_at[7]};
       end
       if (picture_group_take && group_index == 2'd2) begin
@@ -1017,10 +1023,14 @@ module marker_parser (
     end
   end
 
+  // the last precinct of a picture of odd height has no second line, so LH1 and HH1 send no packet in it
+  assign second_line_absent = height_odd && slice_left == 16'd1 && next_picture_left == '0;
+
   // packet progress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet <= '0;
+      last_packet <= 2'd3;
       subpacket <= '0;
       subpacket_length <= '0;
       subpacket_nonzero <= '0;
@@ -1028,6 +1038,7 @@ module marker_parser (
     end else begin
       if (precinct_take) begin
         packet <= '0;
+        last_packet <= second_line_absent ? 2'd1 : 2'd3;
       end
       if (packet_take) begin
         subpacket <= field_first;
@@ -1046,11 +1057,12 @@ module marker_parser (
     end
   end
 
-  // to the header decoder and the splitter
+  // to the header decoder, the splitter and dispatch
   assign precinct_strobe = precinct_take;
   assign packet_strobe = packet_take;
   assign packet_index = packet;
   assign precinct_close = close_now;
+  assign precinct_last_packet = last_packet;
   assign payload_valid = proceed & (step_payload | step_packet_end);
   assign payload_data = window_data[7:0];
   assign payload_count = take;

@@ -53,6 +53,7 @@ module xsfe #(
   logic [1:0]                        packet_index;
   logic                              first_precinct;
   logic                              precinct_close;
+  logic [1:0]                        precinct_last_packet;
   logic                              parser_error_in_precinct;
   logic                              front_abort;
   logic                              front_flush;
@@ -244,6 +245,7 @@ module xsfe #(
     .packet_index             (packet_index),
     .first_precinct           (first_precinct),
     .precinct_close           (precinct_close),
+    .precinct_last_packet     (precinct_last_packet),
     .parser_error_in_precinct (parser_error_in_precinct),
     .front_abort              (front_abort),
     .front_flush              (front_flush),
@@ -357,6 +359,7 @@ module xsfe #(
     .job                  (job),
     .job_ready            (job_ready),
     .precinct_open        (precinct_open),
+    .precinct_last_packet (precinct_last_packet),
     .precinct_drop        (precinct_drop),
     .precinct_dropped     (precinct_dropped),
     .precinct_table_ready (precinct_table_ready),

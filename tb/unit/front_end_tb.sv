@@ -70,6 +70,7 @@ module front_end_tb;
   job_t              packet_job;
   logic [9:0]        packet_words;
   logic              precinct_open;
+  logic [1:0]        precinct_last_packet;
   logic              precinct_drop;
   logic              precinct_dropped;
   logic [11:0]       bank_write_enable;

@@ -56,6 +56,7 @@ module lane_dispatch_tb #(
     .job                  (job),
     .job_ready            (job_ready),
     .precinct_open        (precinct_open),
+    .precinct_last_packet (2'd3),
     .precinct_drop        (precinct_drop),
     .precinct_table_ready (precinct_table_ready),
     .group_release_valid  (group_release_valid),
