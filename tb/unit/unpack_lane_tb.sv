@@ -350,7 +350,7 @@ module unpack_lane_tb;
             unary = 31;
           end
           if (vertical && unary <= 2 * margin) begin
-            planes = (unary % 2 == 0) ? margin - unary / 2 : margin + (unary + 1) / 2;
+            planes = (unary % 2 == 1) ? margin - (unary + 1) / 2 : margin + unary / 2;
           end else begin
             planes = unary;
           end
@@ -518,10 +518,10 @@ module unpack_lane_tb;
           end else if (!(significance && bits_out[0][bits_out[0].size() - 1] == 1'b1)) begin
             if (vertical) begin
               difference = e - predicted[g];
-              if (difference <= 0) begin
-                unary = -2 * difference;
+              if (difference < 0) begin
+                unary = -2 * difference - 1;
               end else if (difference <= margin) begin
-                unary = 2 * difference - 1;
+                unary = 2 * difference;
               end else begin
                 unary = difference + margin;
               end
