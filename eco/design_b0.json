@@ -73,10 +73,7 @@
       "+test=overrun",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=registers",
-      "+test=coding_modes",
-      "+test=prediction",
-      "+test=odd_height"
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

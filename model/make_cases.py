@@ -150,7 +150,15 @@ def header():
 
     case = Case("header", "Nine small codestreams: Nly 2 in PIH, bit depth 10 in CDT, a WGT of the wrong "
                 "length, vertical prediction in the first precinct of slice 1, and a missing slice header "
-                "before the last slice, each followed by a good codestream.")
+                "before the last slice, each followed by a good codestream. Three codestreams on the coding "
+                "modes follow. The first is one slice of two precincts 256 samples wide, precinct 0 with "
+                "D[b] = 2 in every band (significance coding) and precinct 1 with D[b] = 1 (vertical "
+                "prediction) and precinct 0's coefficients again. The second is one slice of two precincts "
+                "512 samples wide with Nlx 2, G[b] = P[b] = 0 and Q = 2, precinct 0 with no prediction and "
+                "every count above T, and precinct 1 predicting every band with significance coding, with "
+                "counts one below and one above their predictors in every band. The third is 192 samples "
+                "wide and 3 lines high with Nlx 2 in slices of one precinct, so precinct 1, the last, "
+                "carries packets 0 and 1 only, and EOC follows in the beat with cs_tlast.")
     case.add(small(51, faults=[Fault("pih", field="nly", amount=2)]))
     case.add(small(52))
     case.add(small(53, faults=[Fault("cdt", field="depth", amount=10)]))
@@ -161,6 +169,7 @@ def header():
     case.add(small(57, width=80))
     case.add(small(58, height=6, faults=[Fault("missing_slh", precinct=2)]))
     case.add(small(59))
+    case.add(coding_modes_picture()).add(prediction_picture()).add(odd_height_picture())
     return case
 
 
@@ -233,15 +242,13 @@ def registers():
         .gap(600, model.FLUSH).add(second)
 
 
-def coding_modes():
+def coding_modes_picture():
     # precinct 1 repeats precinct 0 at a fixed Q, so every predicted count equals its predictor and codes u = 0,
     # and the case does not depend on the vertical code's map
     picture = encode.encode(PictureConfig(width=256, height=4, nlx=5, slice_height=2, raw="never",
                                           quantization=(6, 0), precinct_modes={0: 2, 1: 1}, repeats={1: 0},
                                           seed=111))
-    return Case("coding_modes", "One slice of two precincts 256 samples wide. Precinct 0 has D[b] = 2 in every "
-                "band (significance coding) and precinct 1 has D[b] = 1 (vertical prediction), with precinct 0's "
-                "coefficients again.").add(picture)
+    return picture
 
 
 def prediction_steps(picture):
@@ -255,7 +262,7 @@ def prediction_steps(picture):
     return steps
 
 
-def prediction():
+def prediction_picture():
     # precinct 1 uses D[b] = 3, which both bit orders read alike, so the case depends only on the vertical code
     bands = 5
     for seed in range(121, 200):
@@ -268,21 +275,15 @@ def prediction():
             break
     else:
         raise AssertionError("no seed gives counts one below and one above their predictors in every band")
-    return Case("prediction", "One slice of two precincts 512 samples wide with Nlx 2, G[b] = P[b] = 0 and Q = 2. "
-                "Precinct 0 has no prediction and every count above T. Precinct 1 predicts every band, with "
-                "significance coding, and every band has counts one below and one above their "
-                "predictors.").add(picture)
+    return picture
 
 
-def odd_height():
-    picture = encode.encode(PictureConfig(width=192, height=3, nlx=2, slice_height=1, significance=0.0, seed=131))
-    return Case("odd_height", "A picture 192 samples wide and 3 lines high with Nlx 2 in slices of one precinct. "
-                "Precinct 1, the last, carries packets 0 and 1 only, and EOC follows in the beat with "
-                "cs_tlast.").add(picture)
+def odd_height_picture():
+    return encode.encode(PictureConfig(width=192, height=3, nlx=2, slice_height=1, significance=0.0, seed=131))
 
 
 RUNS = [workload, idle, fetch, backpressure, errors, truncated, header, mixed, overrun, reset_core,
-        reset_ring, registers, coding_modes, prediction, odd_height]
+        reset_ring, registers]
 
 RUNS_B0 = [overrun_b0]
 
@@ -299,9 +300,6 @@ EXPECTED = {
     "reset_core": (0, 0),
     "reset_ring": (0, 0),
     "registers": (model.LENGTH, 1),
-    "coding_modes": (0, 0),
-    "prediction": (0, 0),
-    "odd_height": (0, 0),
 }
 
 

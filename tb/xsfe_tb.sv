@@ -839,9 +839,6 @@ module xsfe_tb;
       "reset_core":   run_reset_core();
       "reset_ring":   run_reset_ring();
       "registers":    run_registers();
-      "coding_modes": run_stream(100);
-      "prediction":   run_stream(100);
-      "odd_height":   run_stream(100);
       default:        fail($sformatf("no run named '%s'", test));
     endcase
     core_cycles(4);
