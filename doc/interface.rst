@@ -131,8 +131,7 @@ rewrites byte 3, and byte 2 of a completed read, as they pass.
 status  name      meaning
 ======  ========  =========================================================
 0x80    DONE      the access was performed; byte 2 holds the read data
-0x81    ERROR     not performed: the core is in reset, or a reset ended the
-                  access
+0x81    ERROR     not performed, or undone by a core reset that followed it
 0x82    ACCEPTED  the access has started; send the same frame again to poll
 0x83    BUSY      another access is outstanding; this one is not performed
 ======  ========  =========================================================
@@ -262,7 +261,10 @@ registers to their reset values. It holds ``cs_tready`` and every
 node is answered ERROR. The core's ready level stays low after the release
 until the core has seen the ring's request low, so an access that was
 outstanding when the core reset is answered ERROR on its next poll, however
-short the reset was.
+short the reset was. An access that starts within a few ring cycles after a
+short core reset is answered DONE when the core performs it after the release,
+and ERROR when it does not, so a write reads back as written exactly when it
+was answered DONE.
 
 A ring reset (``rst_ring_n`` low) idles ``ring_out_valid``, drops a half-received
 frame and drops an outstanding access. The core keeps decoding, and its

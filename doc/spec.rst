@@ -454,9 +454,24 @@ request.
 The core side's ready level is 0 from a core reset until the core has sampled
 the synchronized request low. So a request that is already high when the core
 leaves reset keeps ready low until the ring side has seen it, ended the access
-with an error and lowered the request, however short the reset was. The ring
-side ends a pending access with an error when the synchronized ready level is
-low. The request, the acknowledge and the ready level each pass through a
+with an error and lowered the request, however short the reset was.
+
+The ring side ends a pending access as performed when it sees the acknowledge,
+whatever the ready level shows. It ends the access with an error only on a low
+ready sample taken one ring cycle or more after it raised the request. The two
+samples already in its ready synchronizer at the rise are not used, because
+they can show a core reset that ended before the core saw the request, and the
+core then performs the access. The core settles its ready level for a request
+within four core cycles of the rise (one to reach the core under the crossing
+bound and three in the synchronizer), and the level reaches the ring side
+within a fifth, 32.25 ns in all. A low sample taken 40 ns after the rise
+therefore means that the core refuses the request or was reset after it. The
+handshake needs a ring period longer than five core periods, which the func
+clocks meet with 7.75 ns to spare. A core reset after the core has performed
+the access can still end it with an error, and the registers are then at their
+reset values.
+
+The request, the acknowledge and the ready level each pass through a
 ``sync_2ff``. The held fields and the read data are stable while they are
 sampled, and every crossing path is bounded by ``set_max_delay`` of one core
 period.

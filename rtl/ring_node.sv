@@ -40,6 +40,8 @@ module ring_node #(
   logic [7:0]    read_data;
   logic          acknowledge_sync;
   logic          ready_sync;
+  logic [1:0]    request_age;
+  logic          ready_current;
 
   logic          byte_valid0;
   logic          byte_valid1;
@@ -165,7 +167,21 @@ module ring_node #(
     end
   end
 
-  // access state and request
+  // ready samples that were already in the synchronizer when the request rose may show a short core reset that
+  // ended before the core saw the request, and the core then performs the access, so they are not used
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_age <= 2'd0;
+    end else if (state != PENDING) begin
+      request_age <= 2'd0;
+    end else if (!ready_current) begin
+      request_age <= request_age + 2'd1;
+    end
+  end
+
+  assign ready_current = request_age == 2'd2;
+
+  // access state and request, an acknowledge ahead of a low ready level
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -180,11 +196,11 @@ module ring_node #(
         ring_request <= 1'b1;
       end else if (byte_valid3 && answer_finish) begin
         state <= IDLE;
-      end else if (state == PENDING && !ready_sync) begin
-        state <= FAILED;
-        ring_request <= 1'b0;
       end else if (state == PENDING && acknowledge_sync) begin
         state <= PERFORMED;
+        ring_request <= 1'b0;
+      end else if (state == PENDING && ready_current && !ready_sync) begin
+        state <= FAILED;
         ring_request <= 1'b0;
       end
     end
@@ -193,7 +209,7 @@ module ring_node #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= 8'h00;
-    end else if (state == PENDING && ready_sync && acknowledge_sync) begin
+    end else if (state == PENDING && acknowledge_sync) begin
       read_data <= core_read_data;
     end
   end
