@@ -1,4 +1,5 @@
 import argparse
+import dataclasses
 import os
 import textwrap
 
@@ -84,29 +85,38 @@ def idle():
     return Case("idle", "No stream.")
 
 
-def fetch():
-    # the first code group's bits lie in the first word of each subpacket, and the stream pauses before the
-    # beat that completes packet 0, so that the front end is idle when that beat arrives
-    for seed in range(3, 200):
-        picture = encode.encode(PictureConfig(width=256, height=2, nlx=5, slice_height=1, raw="never",
-                                              bits_per_sample=3.0, significance=1.0, seed=seed))
+def fetch_picture(planes, significance, raw):
+    # packet 0's first code group has a bitplane count above T in planes, and nothing else starts in the beat
+    # that completes packet 0: the sign subpacket starts in an earlier beat and packet 1 in the next one
+    for seed in range(3, 400):
+        picture = encode.encode(PictureConfig(width=256, height=2, nlx=5, slice_height=1, raw=raw,
+                                              bits_per_sample=3.0, significance=significance, seed=seed))
         precinct = picture.precincts[0]
-        data_bits = 4 * (precinct.counts[0][0] - precinct.truncation[0])
         lengths = _subpacket_lengths(picture, 0, 0)
         _, stop = precinct.packets[0]
-        # nothing else starts in the beat that completes packet 0: the sign subpacket starts in an earlier
-        # beat and packet 1 in the next one
         sign_start = stop - lengths[3]
         quiet_beat = stop % 8 == 0 and sign_start // 8 < (stop - 1) // 8
-        if all(lengths) and 0 < data_bits <= 32 and quiet_beat:
-            break
-    else:
-        raise AssertionError("no seed gives a fetch case whose first group fits one word a stream")
-    _, stop = picture.precincts[0].packets[0]
-    last_beat = (stop - 1) // 8
-    return Case("fetch", "One precinct 256 samples wide whose packet 0 has all four subpackets and whose first "
-                "code group fits the first word of each, with a pause before the beat that completes "
-                "packet 0, in which nothing else starts.").add(picture, gaps=((last_beat, model.Gap(40, model.PAUSE)),))
+        flags_wanted = significance > 0 and raw != "always"
+        if precinct.counts[0][0] - precinct.truncation[0] in planes and all(lengths[1:]) \
+                and bool(lengths[0]) == flags_wanted and quiet_beat:
+            return picture
+    raise AssertionError(f"no seed gives a fetch codestream with {planes} above T")
+
+
+def fetch():
+    # each codestream pauses before the beat that completes its packet 0, long enough for the lanes to finish
+    # the codestream before, so that the front end and the lanes are idle when that beat arrives
+    case = Case("fetch", "Four codestreams of one precinct 256 samples wide, each with a pause before the beat "
+                "that completes packet 0, in which nothing else starts. In the first, packet 0 has all four "
+                "subpackets and its first code group fits the first word of each. In the others the first "
+                "code group has 9 to 15 bitplanes above T, so its data take two words: with a significance "
+                "subpacket, without one, and in a raw packet. The bench reports the worst of the four.")
+    for planes, significance, raw in ((range(1, 9), 1.0, "never"), (range(9, 16), 1.0, "never"),
+                                      (range(9, 16), 0.0, "never"), (range(9, 16), 0.0, "always")):
+        picture = fetch_picture(planes, significance, raw)
+        _, stop = picture.precincts[0].packets[0]
+        case.add(picture, gaps=(((stop - 1) // 8, model.Gap(200, model.PAUSE)),))
+    return case
 
 
 def backpressure():

@@ -3,6 +3,7 @@ module xsfe_tb;
   timeprecision 1ps;
 
   localparam int LANES = 8;
+  localparam int FETCH_LATENCY_MAX = 9;
   localparam logic [5:0] NODE_ADDRESS = 6'h01;
   localparam logic [5:0] OTHER_NODE = 6'h05;
 
@@ -480,23 +481,42 @@ module xsfe_tb;
     expect_register(ID, ID_VALUE, "block identifier");
   endtask
 
+  // a job is measured when the beat that completes it follows a pause, and the worst of them is reported
   task automatic run_fetch();
     int beat;
+    int measured;
+    longint job_latency;
     longint latency;
     run_stream(100);
     if (u_source.scanned_jobs != u_lanes.jobs)
       fail($sformatf("the stream holds %0d packets (%s), the expect file %0d jobs", u_source.scanned_jobs,
                      u_source.scan_message, u_lanes.jobs));
-    if (u_lanes.jobs == 0 || u_source.scanned_jobs == 0 || u_lanes.job_shown[0] == 0) begin
-      fail("the first job was never shown, so there is no fetch latency");
+    measured = 0;
+    latency = 0;
+    for (int j = 0; j < u_lanes.jobs && j < u_source.scanned_jobs; j++) begin
+      beat = u_source.job_end_beat[j];
+      if (beat == 0 || u_source.kind_of(beat - 1) != 4'h8)
+        continue;
+      if (u_lanes.job_shown[j] == 0) begin
+        fail($sformatf("job %0d completes after a pause and was never shown", j));
+        continue;
+      end
+      job_latency = longint'(u_lanes.job_first_cycle[j]) - longint'(u_source.accept_cycle[beat]) - 6;
+      $display("job %0d: last byte in stream line %0d, taken at cycle %0d; first code group at cycle %0d; latency %0d",
+               j, beat + 1, u_source.accept_cycle[beat], u_lanes.job_first_cycle[j], job_latency);
+      if (job_latency < -6)
+        fail($sformatf("job %0d: its first code group came before its last byte was taken", j));
+      if (measured == 0 || job_latency > latency)
+        latency = job_latency;
+      measured++;
+    end
+    if (measured == 0) begin
+      fail("no job completes after a pause, so there is no fetch latency");
       return;
     end
-    beat = u_source.job_end_beat[0];
-    latency = longint'(u_lanes.job_first_cycle[0]) - longint'(u_source.accept_cycle[beat]) - 6;
-    $display("first job: its last byte is in stream line %0d, taken at cycle %0d; first code group at cycle %0d",
-             beat + 1, u_source.accept_cycle[beat], u_lanes.job_first_cycle[0]);
-    if (latency < -6)
-      fail("the first job's first code group came before its last byte was taken");
+    if (latency > FETCH_LATENCY_MAX)
+      fail($sformatf("first code group %0d cycles after the first bank read request, limit %0d", latency,
+                     FETCH_LATENCY_MAX));
     $display("FIGURE fetch_latency_cycles %0d", latency);
   endtask
 
