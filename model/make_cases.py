@@ -1,6 +1,7 @@
 import argparse
 import dataclasses
 import os
+import random
 import textwrap
 
 import numpy as np
@@ -70,6 +71,50 @@ def beat_inside(precinct, before=64, margin=16):
 
 def slice_beat(picture, slice_number):
     return picture.markers[1 + slice_number] // 8
+
+
+def shorten_signs(picture):
+    # the encoder leaves short_signs faults alone: each drops its amount of bytes from the end of a packet's sign
+    # subpacket, and the packet's Lsgn and the precinct's Lprc are lowered to match
+    header_bytes = model.packet_header_bytes(picture.config.long_headers)
+    data_width, count_width, sign_width = model.packet_field_widths(picture.config.long_headers)
+    shift = 8 * header_bytes - 1 - data_width - count_width - sign_width
+    data = bytearray(picture.data)
+    cuts = []
+    for fault in picture.config.faults:
+        if fault.kind != "short_signs":
+            continue
+        precinct = picture.precincts[fault.precinct]
+        start, stop = precinct.packets[fault.packet]
+        value = int.from_bytes(data[start:start + header_bytes], "big")
+        if fault.amount >= (value >> shift) & ((1 << sign_width) - 1):
+            raise ValueError(f"precinct {fault.precinct} has no more than {fault.amount} sign bytes")
+        data[start:start + header_bytes] = (value - (fault.amount << shift)).to_bytes(header_bytes, "big")
+        length = int.from_bytes(data[precinct.offset:precinct.offset + 3], "big")
+        data[precinct.offset:precinct.offset + 3] = (length - fault.amount).to_bytes(3, "big")
+        cuts.append((stop - fault.amount, fault.amount))
+    for position, amount in sorted(cuts, reverse=True):
+        del data[position:position + amount]
+
+    def moved(offset):
+        return offset - sum(amount for position, amount in cuts if position < offset)
+
+    precincts = [dataclasses.replace(precinct, offset=moved(precinct.offset), end=moved(precinct.end),
+                                     packets=[(moved(start), moved(stop)) for start, stop in precinct.packets])
+                 for precinct in picture.precincts]
+    return dataclasses.replace(picture, data=bytes(data), markers=[moved(offset) for offset in picture.markers],
+                               precincts=precincts)
+
+
+def short_signs_picture(width, seed):
+    # packet 3 of every precinct loses 8 to 60 bytes of its signs
+    amounts = random.Random(seed)
+    faults = [Fault("short_signs", precinct=precinct, packet=3, amount=amounts.randint(8, 60))
+              for precinct in range(16)]
+    picture = encode.encode(PictureConfig(width=width, height=32, nlx=5, slice_height=8, raw="never",
+                                          bits_per_sample=6.0, vertical=0.0, significance=0.5, faults=faults,
+                                          seed=seed))
+    return shorten_signs(picture)
 
 
 # runs
@@ -206,8 +251,10 @@ def overrun():
     picture = encode.encode(PictureConfig(width=512, height=12, nlx=5, slice_height=2, raw="never",
                                           vertical=0.0, significance=0.0, faults=faults, seed=71))
     case = Case("overrun", "Precincts 1 and 5, each the last of its slice, move bytes from Lcnt to Ldat: "
-                "half the count subpacket, rounded down to words, in packets 1 and 0.")
-    return case.add(picture)
+                "half the count subpacket, rounded down to words, in packets 1 and 0. Two codestreams 1600 and "
+                "2048 samples wide at 6 bits per sample follow, in which packet 3 of every precinct, 16 in "
+                "each, has a sign subpacket 8 to 60 bytes shorter than its signs need.")
+    return case.add(picture).add(short_signs_picture(1600, 126)).add(short_signs_picture(2048, 121))
 
 
 def overrun_b0():
@@ -373,7 +420,7 @@ def check(case, result):
     decoded = {precinct.origin: precinct for precinct in result.precincts}
     for origins, picture in case.pictures:
         for fault in picture.config.faults:
-            if fault.kind != "overrun":
+            if fault.kind not in ("overrun", "short_signs"):
                 continue
             job = decoded[origins[fault.precinct]].jobs[fault.packet]
             if case.stepping == model.B0:
