@@ -141,9 +141,9 @@ answered ACCEPTED, unless the core is in reset, when it is answered ERROR and
 not performed. Each later frame with the same command and register address
 polls it: ACCEPTED while it runs, then DONE (with the read data for a read)
 once the core has performed it, or ERROR if it ended with an error. The node
-is idle again after it has answered DONE or ERROR, since ``clk_ring`` is never
-faster than ``clk_core`` (Otranto-XSFE specification, Clocks, resets and
-modes). A frame with another
+is idle again after it has answered DONE or ERROR, since a ``clk_ring`` period
+is longer than five ``clk_core`` periods (Otranto-XSFE specification, Clocks,
+resets and modes). A frame with another
 command or register address is answered BUSY while an access is outstanding or
 unreported. An access usually completes within six ring cycles of its first
 frame. A frame that is cut short is not acted on. Its bytes pass as the node

@@ -486,9 +486,10 @@ clock         port          func                 shift
 ``clk_ring``  ``clk_ring``  40 ns, asynchronous  40 ns
 ============  ============  ===================  ==============
 
-``clk_ring`` must not be faster than ``clk_core``. With a faster ring clock a
-new access right after DONE can be answered BUSY, while the core's acknowledge
-is still falling.
+A ``clk_ring`` period must be longer than five ``clk_core`` periods, as the
+ring handshake needs, so ``clk_ring`` is never faster than ``clk_core``. With a
+faster ring clock a new access right after DONE could be answered BUSY while
+the core's acknowledge is still falling.
 
 In ``shift`` mode ``scan_mode`` is 1, so each ``reset_sync`` passes its raw
 reset port, and ``scan_en`` is 1 while the chains shift, which also forces every
