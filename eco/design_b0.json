@@ -73,7 +73,8 @@
       "+test=overrun",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=registers"
+      "+test=registers",
+      "+test=stray"
     ]
   },
   "spec": "doc/spec.rst",

@@ -116,6 +116,21 @@ def short_signs_picture(width, seed):
                                           seed=seed))
     return shorten_signs(picture)
 
+def with_stray_bytes(picture, slice_number, count, value=0x30):
+    # bytes that belong to no segment, just ahead of a slice header
+    at = picture.markers[1 + slice_number]
+
+    def moved(offset):
+        return offset + count if offset >= at else offset
+
+    precincts = []
+    for precinct in picture.precincts:
+        packets = [(moved(start), moved(stop - 1) + 1) for start, stop in precinct.packets]
+        precincts.append(dataclasses.replace(precinct, offset=moved(precinct.offset), end=moved(precinct.end - 1) + 1,
+                                             packets=packets))
+    return dataclasses.replace(picture, data=picture.data[:at] + bytes([value] * count) + picture.data[at:],
+                               markers=[moved(offset) for offset in picture.markers], precincts=precincts)
+
 
 # runs
 
@@ -338,9 +353,27 @@ def prediction_picture():
 def odd_height_picture():
     return encode.encode(PictureConfig(width=192, height=3, nlx=2, slice_height=1, significance=0.0, seed=131))
 
+def stray():
+    # padding after each precinct moves slice 1's header to the byte position wanted
+    def picture(seed, count, position):
+        settings = dict(width=128, height=6, nlx=5, slice_height=1, seed=seed)
+        shift = (position - encode.encode(PictureConfig(**settings)).markers[2]) % 8
+        padded = encode.encode(PictureConfig(padding=(shift, shift), **settings))
+        assert padded.markers[2] % 8 == position
+        return with_stray_bytes(padded, 1, count)
+
+    case = Case("stray", "Eleven codestreams of three slices with bytes 0x30 between the last precinct of "
+                "slice 0 and the slice header of slice 1: one byte at each of the eight byte positions of a "
+                "beat, then two, three and four bytes that run into the next beat.")
+    for position in range(8):
+        case.add(picture(111 + position, 1, position))
+    for count in (2, 3, 4):
+        case.add(picture(117 + count, count, 9 - count))
+    return case
+
 
 RUNS = [workload, idle, fetch, backpressure, errors, truncated, header, mixed, overrun, reset_core,
-        reset_ring, registers]
+        reset_ring, registers, stray]
 
 RUNS_B0 = [overrun_b0]
 
@@ -357,6 +390,7 @@ EXPECTED = {
     "reset_core": (0, 0),
     "reset_ring": (0, 0),
     "registers": (model.LENGTH, 1),
+    "stray": (model.MARKER, 0),
 }
 
 

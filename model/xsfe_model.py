@@ -564,7 +564,7 @@ class Decoder:
 
     def step(self):
         if self.state == IDLE:
-            marker = self.take(2)
+            marker = self.marker()
             if marker != bytes([0xFF, SOC]):
                 self.fail(MARKER)
             self.start_main()
@@ -602,6 +602,15 @@ class Decoder:
             self.state = SLICE
             self.slice_header()
 
+    # a first byte other than 0xFF is taken alone, so that the scan that follows the
+    # error can find a marker that starts in the next byte
+    def marker(self):
+        marker = self.take(2)
+        if marker[0] != 0xFF:
+            self.position -= 1
+            self.fail(MARKER)
+        return marker
+
     def advance(self, position):
         while self.event_index < len(self.events) and self.events[self.event_index][0] <= position \
                 and self.transparent(self.events[self.event_index]):
@@ -617,9 +626,7 @@ class Decoder:
         self.main = {"pih": None, "cdt": False, "wgt": None}
 
     def main_segment(self):
-        marker = self.take(2)
-        if marker[0] != 0xFF:
-            self.fail(MARKER)
+        marker = self.marker()
         code = marker[1]
         main = self.main
         if code == PIH:
@@ -730,7 +737,7 @@ class Decoder:
         if self.precincts_left > 0:
             self.precinct()
             return
-        marker = self.take(2)
+        marker = self.marker()
         header = self.header
         if self.slices_seen * header.slice_height < header.precincts:
             if marker != bytes([0xFF, SLH]):

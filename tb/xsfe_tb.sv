@@ -859,6 +859,7 @@ module xsfe_tb;
       "reset_core":   run_reset_core();
       "reset_ring":   run_reset_ring();
       "registers":    run_registers();
+      "stray":        run_stream(80);
       default:        fail($sformatf("no run named '%s'", test));
     endcase
     core_cycles(4);
