@@ -74,7 +74,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=registers",
-      "+test=stray"
+      "+test=stray",
+      "+test=reset_write"
     ]
   },
   "spec": "doc/spec.rst",

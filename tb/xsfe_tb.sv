@@ -26,6 +26,10 @@ module xsfe_tb;
   localparam logic [7:0] ACCEPTED = 8'h82;
   localparam logic [7:0] BUSY = 8'h83;
 
+  localparam real RING_PERIOD_NS = 40.0;
+  localparam int RESET_RANDOM_TRIALS = 64;
+  localparam int RESET_SEED = 7;
+
   localparam int STALL_LIMIT = 5000;
   localparam int CYCLE_LIMIT = 400000;
 
@@ -131,7 +135,7 @@ module xsfe_tb;
   initial begin
     clk_ring = 1'b0;
     #13.7;
-    forever #20.0 clk_ring = ~clk_ring;
+    forever #(RING_PERIOD_NS / 2.0) clk_ring = ~clk_ring;
   end
 
   // the resets fall after time 0, so that they act however the simulator starts
@@ -693,6 +697,80 @@ module xsfe_tb;
     check_end_registers();
   endtask
 
+  // a write of DE to LANE_ENABLE whose first frame meets a core reset that starts lead cycles before the node
+  // samples byte 3 and lasts width cycles
+  task automatic write_across_reset(input real lead, input real width, inout int done_answers,
+                                    inout int error_answers);
+    logic [7:0] data;
+    logic [7:0] first;
+    logic [7:0] status;
+    logic [7:0] read_first;
+    logic [7:0] read_status;
+    string trial;
+    @(posedge clk_ring);
+    #1.0;
+    fork
+      u_ring.access(1, LANE_ENABLE, 8'hDE, 0, data, first, status);
+      // the node samples byte 3 of the first frame on the fifth ring edge after the one above
+      begin
+        #(5.0 * RING_PERIOD_NS - 1.0 - lead * period_ns);
+        rst_core_n = 1'b0;
+        #(width * period_ns);
+        rst_core_n = 1'b1;
+      end
+    join
+
+    // the read can still meet the ready level low after the reset, so it is repeated until it is performed
+    read_status = 8'h00;
+    for (int attempt = 0; attempt < 20 && read_status != DONE; attempt++) begin
+      if (attempt > 0)
+        repeat (3) @(posedge clk_ring);
+      u_ring.access(0, LANE_ENABLE, 8'h00, 0, data, read_first, read_status);
+    end
+    if (read_status != DONE)
+      fail($sformatf("read of LANE_ENABLE after a reset answered %h then %h", read_first, read_status));
+
+    trial = $sformatf("reset %0.2f cycles wide, %0.2f cycles before byte 3: write of DE answered %h then %h", width,
+                      lead, first, status);
+    if (status == ERROR) begin
+      error_answers++;
+      if (data !== 8'hFF)
+        fail($sformatf("%s, and LANE_ENABLE reads %h, expected FF", trial, data));
+    end else if (status == DONE) begin
+      done_answers++;
+      if (data !== 8'hDE)
+        fail($sformatf("%s, and LANE_ENABLE reads %h", trial, data));
+    end else begin
+      fail($sformatf("%s, neither DONE nor ERROR", trial));
+    end
+  endtask
+
+  task automatic run_reset_write();
+    int done_answers;
+    int error_answers;
+    power_on_reset();
+    done_answers = 0;
+    error_answers = 0;
+
+    // every whole width and lead
+    for (int width = 1; width <= 8; width++)
+      for (int lead = 4; lead <= 17; lead++)
+        write_across_reset(real'(lead), real'(width), done_answers, error_answers);
+    $display("resets of 1 to 8 cycles, 4 to 17 cycles before byte 3: %0d writes DONE, %0d ERROR", done_answers,
+             error_answers);
+
+    // random phase against both clocks
+    void'($urandom(RESET_SEED));
+    done_answers = 0;
+    error_answers = 0;
+    for (int trial = 0; trial < RESET_RANDOM_TRIALS; trial++)
+      write_across_reset(1.0 + real'($urandom_range(0, 18999)) / 1000.0,
+                         1.0 + real'($urandom_range(0, 7999)) / 1000.0, done_answers, error_answers);
+    $display("%0d resets at random leads and widths: %0d writes DONE, %0d ERROR", RESET_RANDOM_TRIALS, done_answers,
+             error_answers);
+    expect_register(ID, ID_VALUE, "block identifier after the resets");
+  endtask
+
   // writing ones clears exactly those bits
   task automatic clear_status_bits(input logic [4:0] bits);
     ring_write(STATUS, 8'h00);
@@ -860,6 +938,7 @@ module xsfe_tb;
       "reset_ring":   run_reset_ring();
       "registers":    run_registers();
       "stray":        run_stream(80);
+      "reset_write":  run_reset_write();
       default:        fail($sformatf("no run named '%s'", test));
     endcase
     core_cycles(4);
