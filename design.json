@@ -75,7 +75,8 @@
       "+test=reset_ring",
       "+test=registers",
       "+test=stray",
-      "+test=reset_write"
+      "+test=reset_write",
+      "+test=stalled"
     ]
   },
   "spec": "doc/spec.rst",

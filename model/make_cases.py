@@ -372,8 +372,39 @@ def stray():
     return case
 
 
+def stalled():
+    # the bench pauses the source before packet 3 of precinct 1, so that packets 0 to 2 are on lanes before
+    # its LENGTH error is parsed, and that packet must start a beat, as must a slice header where it pauses
+    def aligned(seeds, slice_number=None, **settings):
+        faults = [Fault("length", precinct=1, packet=3)]
+        for seed in seeds:
+            picture = encode.encode(PictureConfig(faults=faults, seed=seed, **settings))
+            starts = [picture.precincts[1].packets[3][0]]
+            if slice_number is not None:
+                starts.append(picture.markers[1 + slice_number])
+            if all(start % 8 == 0 for start in starts):
+                return picture
+        raise AssertionError("no seed starts packet 3 of precinct 1 on a beat")
+
+    first = encode.encode(PictureConfig(width=512, height=6, nlx=5, slice_height=3, vertical=0.0, seed=131))
+    second = encode.encode(PictureConfig(width=2048, height=6, nlx=5, slice_height=3, bits_per_sample=1.0,
+                                         vertical=0.0, seed=132))
+    third = aligned(range(133, 1000), slice_number=1, width=512, height=6, nlx=5, slice_height=1)
+    fourth = aligned(range(1001, 2000), width=2048, height=6, nlx=5, slice_height=2, bits_per_sample=1.0,
+                     vertical=0.0)
+    packet_three = [picture.precincts[1].packets[3][0] // 8 for picture in (third, fourth)]
+    case = Case("stalled", "Four codestreams for lanes that hold a beat while a flush or an error drops its "
+                "job: 3 precincts 512 samples wide and 3 precincts 2048 samples wide, each followed by a flush, "
+                "then two with a LENGTH error in packet 3 of precinct 1. The first of these has one precinct a "
+                "slice, with a pause before slice 1, and each has a pause before that packet 3, which starts a "
+                "beat.")
+    case.add(first).gap(600, model.FLUSH).add(second).gap(600, model.FLUSH)
+    case.add(third, gaps=[(slice_beat(third, 1), model.Gap(40)), (packet_three[0], model.Gap(40))])
+    return case.add(fourth, gaps=[(packet_three[1], model.Gap(40))])
+
+
 RUNS = [workload, idle, fetch, backpressure, errors, truncated, header, mixed, overrun, reset_core,
-        reset_ring, registers, stray]
+        reset_ring, registers, stray, stalled]
 
 RUNS_B0 = [overrun_b0]
 
@@ -391,6 +422,7 @@ EXPECTED = {
     "reset_ring": (0, 0),
     "registers": (model.LENGTH, 1),
     "stray": (model.MARKER, 0),
+    "stalled": (model.LENGTH, 2),
 }
 
 

@@ -60,7 +60,8 @@ module lane_scoreboard #(
   logic [7:0]  lane_slice [LANES];
   bit          flush_due [LANES] = '{default: 0};
   bit          held_allowed [LANES] = '{default: 0};
-  int          flush_first_job = 0;
+  bit          held_at_flush [LANES] = '{default: 0};
+  int          held_limit = 0;
   int          job_starts [LANES] = '{default: 0};
   int          lane_groups [LANES] = '{default: 0};
 
@@ -75,6 +76,7 @@ module lane_scoreboard #(
 
   // run figures
   int          ready_percent = 100;
+  bit          stalled = 0;
   int          transfers = 0;
   int          total_groups = 0;
   int          overrun_groups = 0;
@@ -106,6 +108,7 @@ module lane_scoreboard #(
     held[l] = 0;
     presenting[l] = 0;
     held_allowed[l] = 0;
+    held_at_flush[l] = 0;
   endtask
 
   task automatic load(input string path);
@@ -239,7 +242,7 @@ module lane_scoreboard #(
     if (job_lane[j] != -1 || j <= lane_previous_job[l])
       return 0;
     if (job_dead[j])
-      return held_allowed[l] && j < flush_first_job;
+      return held_allowed[l] && j < held_limit;
     return 1;
   endfunction
 
@@ -284,12 +287,13 @@ module lane_scoreboard #(
     if (tag[14]) begin
       resume_beats++;
       take_resume(l, found);
-    end else if (flush_due[l]) begin
+    end else if (flush_due[l] && !held_at_flush[l]) begin
       report($sformatf("lane %0d: first header beat after the flush has no resume, %s", l, job_name(found)));
     end else if (drop_due(l, found)) begin
       report($sformatf("lane %0d: first header beat after a drop has no resume, %s", l, job_name(found)));
     end
     held_allowed[l] = 0;
+    held_at_flush[l] = 0;
     start_job(l, found);
   endtask
 
@@ -303,7 +307,7 @@ module lane_scoreboard #(
     if (j >= 0 && lane_position[l] >= job_groups[j])
       j = -1;
     if (j >= 0 && job_dead[j] && !held_allowed[l]) begin
-      report($sformatf("lane %0d: code group tag %h of flushed %s after the flush", l, tag, job_name(j)));
+      report($sformatf("lane %0d: code group tag %h of %s after its drop", l, tag, job_name(j)));
       return;
     end
     if (j < 0) begin
@@ -323,6 +327,7 @@ module lane_scoreboard #(
       start_job(l, j);
     end
     held_allowed[l] = 0;
+    held_at_flush[l] = 0;
 
     index = lane_position[l];
     if (index >= job_groups[j]) begin
@@ -370,6 +375,19 @@ module lane_scoreboard #(
     end
   endtask
 
+  // after an error has dropped the jobs from first to last, only a beat presented now may still come from them
+  task automatic drop_held(input int first, input int last);
+    for (int j = first; j < last && j < jobs; j++) begin
+      if (!job_droppable[j])
+        report($sformatf("%s is dropped, where the case expects it to finish", job_name(j)));
+      job_dead[j] = 1;
+    end
+    if (held_limit < last)
+      held_limit = last;
+    for (int l = 0; l < LANES; l++)
+      held_allowed[l] = lane_valid[l] === 1'b1;
+  endtask
+
   // a core reset ends every job before first, the first job of the stream after it
   task automatic core_reset(input int first);
     close_before(first, "core reset");
@@ -386,10 +404,11 @@ module lane_scoreboard #(
   // after the flush is written, only a beat presented now may still come from before it
   task automatic flush(input int first);
     close_before(first, "flush");
-    flush_first_job = first;
+    held_limit = first;
     for (int l = 0; l < LANES; l++) begin
       flush_due[l] = 1;
       held_allowed[l] = lane_valid[l] === 1'b1;
+      held_at_flush[l] = held_allowed[l];
       for (int d = 0; d < drops; d++)
         if (drop_job[d] < first)
           drop_taken[l][d] = 1;
@@ -482,6 +501,6 @@ module lane_scoreboard #(
     end
 
     for (int l = 0; l < LANES; l++)
-      lane_ready[l] <= ready_percent >= 100 || ($urandom % 100) < ready_percent;
+      lane_ready[l] <= !stalled && (ready_percent >= 100 || ($urandom % 100) < ready_percent);
   end
 endmodule

@@ -30,6 +30,12 @@ module xsfe_tb;
   localparam int RESET_RANDOM_TRIALS = 64;
   localparam int RESET_SEED = 7;
 
+  localparam logic [7:0] LENGTH_BIT = 8'h01;
+  localparam int SETTLE_CYCLES = 100;
+  localparam int PRESENT_LIMIT = 3000;
+  localparam int GROUPS_TAKEN = 4;
+  localparam int GROUPS_LEFT = 8;
+
   localparam int STALL_LIMIT = 5000;
   localparam int CYCLE_LIMIT = 400000;
 
@@ -919,6 +925,152 @@ module xsfe_tb;
     quiet_wait(200);
   endtask
 
+  // lanes whose presented beat is a header beat (or a code group) of the given precinct, or of any when it is -1
+  function automatic logic [LANES-1:0] lanes_presenting(input bit header, input int precinct);
+    logic [LANES-1:0] lanes;
+    for (int l = 0; l < LANES; l++)
+      lanes[l] = lane_valid[l] === 1'b1 && lane_tag[16*l+15] === header
+                 && (precinct < 0 || lane_tag[16*l+9 +: 2] === 2'(precinct));
+    return lanes;
+  endfunction
+
+  // with lane_ready low, the lanes present a beat and then decode the next one
+  task automatic settle_stalled(input bit header, input int precinct, input int wanted, input string what);
+    logic [LANES-1:0] lanes;
+    int unsigned limit;
+    limit = cycle + PRESENT_LIMIT;
+    stall_allowed_until = limit + SETTLE_CYCLES + 2;
+    while ($countones(lanes_presenting(header, precinct)) < wanted && cycle < limit)
+      @(posedge clk_core);
+    core_cycles(SETTLE_CYCLES);
+    lanes = lanes_presenting(header, precinct);
+    if ($countones(lanes) < wanted)
+      fail($sformatf("%s: lanes %b present them, where %0d lanes should", what, lanes, wanted));
+    else
+      $display("%s at cycle %0d: lanes %b, tags %h", what, cycle, lanes, lane_tag);
+  endtask
+
+  // every lane runs a job from first on, has shown some of its groups and has more to show
+  function automatic bit lanes_inside_jobs(input int first);
+    for (int l = 0; l < LANES; l++) begin
+      int j;
+      j = u_lanes.lane_job[l];
+      if (j < first || u_lanes.lane_position[l] < GROUPS_TAKEN
+          || u_lanes.lane_position[l] + GROUPS_LEFT > u_lanes.job_groups[j])
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // jobs from first to first + 2 are on lanes, each with some of its groups shown and more to show
+  function automatic bit jobs_under_way(input int first);
+    for (int j = first; j < first + 3; j++)
+      if (u_lanes.job_lane[j] < 0 || u_lanes.job_shown[j] < GROUPS_TAKEN
+          || u_lanes.job_shown[j] + GROUPS_LEFT > u_lanes.job_groups[j])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit jobs_done_before(input int first);
+    for (int j = 0; j < first; j++)
+      if (!u_lanes.job_done[j] && !u_lanes.job_droppable[j])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_for_error(input logic [7:0] bits);
+    logic [7:0] data;
+    logic [7:0] first;
+    logic [7:0] status;
+    int unsigned limit;
+    limit = cycle + PRESENT_LIMIT;
+    do
+      u_ring.access(0, STATUS, 8'h00, 0, data, first, status);
+    while ((status != DONE || (data & bits) != bits) && cycle < limit);
+    if ((data & bits) != bits)
+      fail($sformatf("STATUS reads %h: error bits %h not set within %0d cycles", data, bits, PRESENT_LIMIT));
+  endtask
+
+  task automatic flush_stalled(input int gap, input string when);
+    ring_write(CONTROL, 8'h01);
+    u_lanes.flush(u_lanes.first_job_after_gap(gap));
+    u_lanes.stalled = 0;
+    gap_end(gap);
+    check_errors(when);
+    u_source.release_gap();
+  endtask
+
+  // the source goes on with packet 3 of the stalled precinct, whose lengths pass Lprc
+  task automatic error_on_stalled(input int dropped, input string what);
+    u_source.release_gap();
+    wait_for_error(LENGTH_BIT);
+    $display("%s: LENGTH set at cycle %0d, lanes %b present tags %h", what, cycle, lane_valid, lane_tag);
+    u_lanes.drop_held(dropped, dropped + 4);
+    u_lanes.stalled = 0;
+  endtask
+
+  task automatic run_stalled();
+    int first;
+    int dropped;
+    int unsigned limit;
+    load_case();
+    power_on_reset();
+    forget_errors();
+
+    // flush while every lane holds its first header beat
+    u_lanes.stalled = 1;
+    u_source.start(1);
+    wait_gap(0, GAP_FLUSH);
+    settle_stalled(1, -1, LANES, "header beats held at the first flush");
+    flush_stalled(0, "after the flush of lanes that held header beats");
+
+    // flush while every lane holds a code group of a job that it has begun
+    first = u_lanes.first_job_after_gap(0);
+    limit = cycle + PRESENT_LIMIT;
+    while (!lanes_inside_jobs(first) && cycle < limit)
+      @(posedge clk_core);
+    if (!lanes_inside_jobs(first))
+      fail("the lanes were never all inside jobs of the second codestream");
+    u_lanes.stalled = 1;
+    wait_gap(1, GAP_FLUSH);
+    settle_stalled(0, -1, LANES, "code groups held at the second flush");
+    flush_stalled(1, "after the flush of lanes that held code groups");
+
+    // error drop while the lanes of its precinct hold their header beats
+    wait_gap(2, GAP_PAUSE);
+    first = u_lanes.first_job_after_gap(2);
+    while (!jobs_done_before(first))
+      @(posedge clk_core);
+    u_lanes.stalled = 1;
+    u_source.release_gap();
+    wait_gap(3, GAP_PAUSE);
+    dropped = u_lanes.first_job_after_gap(3) - 4;
+    settle_stalled(1, int'(u_lanes.job_precinct[dropped]), 3, "header beats held at the first LENGTH error");
+    error_on_stalled(dropped, "header beats held");
+
+    // error drop while the lanes of its precinct hold code groups
+    wait_gap(4, GAP_PAUSE);
+    dropped = u_lanes.first_job_after_gap(4) - 4;
+    limit = cycle + PRESENT_LIMIT;
+    while (!jobs_under_way(dropped) && cycle < limit)
+      @(posedge clk_core);
+    if (!jobs_under_way(dropped))
+      fail($sformatf("%s and the next two were never all under way", u_lanes.job_name(dropped)));
+    u_lanes.stalled = 1;
+    settle_stalled(0, int'(u_lanes.job_precinct[dropped]), 3, "code groups held at the second LENGTH error");
+    account(u_source.gap_status[4], u_source.gap_drops[4]);
+    check_errors("before the second LENGTH error");
+    ring_write(STATUS, LENGTH_BIT);
+    status_expected &= ~LENGTH_BIT[4:0];
+    error_on_stalled(dropped, "code groups held");
+
+    drain();
+    check_end_registers();
+    for (int l = 0; l < LANES; l++)
+      if (u_lanes.flush_due[l])
+        fail($sformatf("lane %0d showed no header beat after the flushes", l));
+  endtask
+
   // run selection
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -939,6 +1091,7 @@ module xsfe_tb;
       "registers":    run_registers();
       "stray":        run_stream(80);
       "reset_write":  run_reset_write();
+      "stalled":      run_stalled();
       default:        fail($sformatf("no run named '%s'", test));
     endcase
     core_cycles(4);
