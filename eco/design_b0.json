@@ -67,15 +67,12 @@
       "+test=fetch",
       "+test=backpressure",
       "+test=errors",
-      "+test=truncated",
       "+test=header",
       "+test=mixed",
       "+test=overrun",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=registers",
-      "+test=stray",
-      "+test=reset_write",
       "+test=stalled"
     ]
   },

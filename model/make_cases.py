@@ -196,20 +196,16 @@ def errors():
     ]
     picture = encode.encode(PictureConfig(width=320, height=42, nlx=5, slice_height=3, vertical=1.0,
                                           significance=0.8, faults=faults, seed=31))
-    return Case("errors", "Precinct 4 has a data length past Lprc in packet 2 (LENGTH) and precinct 5 "
-                "predicts vertically, precinct 9 has a packet of more than 384 words and precinct 15 "
-                "an Lprc above 6144 bytes (SIZE). Good slices follow each.").add(picture)
-
-
-def truncated():
     first = encode.encode(PictureConfig(width=512, height=12, nlx=5, slice_height=2, seed=41))
     second = encode.encode(PictureConfig(width=512, height=12, nlx=5, slice_height=2, seed=42))
-    cut_precinct = first.precincts[3]
-    cut = 8 * beat_inside(cut_precinct) + 5
+    cut = 8 * beat_inside(first.precincts[3]) + 5
     bad = beat_inside(second.precincts[2])
-    return Case("truncated", "The first codestream ends with cs_tlast inside precinct 3. The second has "
-                "a beat with cs_tkeep 0x3F inside precinct 2 and then decodes from slice 2.") \
-        .add(first, cut=cut).add(second, bad=bad)
+    return Case("errors", "In the first codestream precinct 4 has a data length past Lprc in packet 2 (LENGTH) "
+                "and precinct 5 predicts vertically, precinct 9 has a packet of more than 384 words and "
+                "precinct 15 an Lprc above 6144 bytes (SIZE). Good slices follow each. The second codestream "
+                "ends with cs_tlast inside precinct 3. The third has a beat with cs_tkeep 0x3F inside "
+                "precinct 2 and then decodes from slice 2.") \
+        .add(picture).add(first, cut=cut).add(second, bad=bad)
 
 
 def header():
@@ -228,7 +224,10 @@ def header():
                 "every count above T, and precinct 1 predicting every band with significance coding, with "
                 "counts one below and one above their predictors in every band. The third is 192 samples "
                 "wide and 3 lines high with Nlx 2 in slices of one precinct, so precinct 1, the last, "
-                "carries packets 0 and 1 only, and EOC follows in the beat with cs_tlast.")
+                "carries packets 0 and 1 only, and EOC follows in the beat with cs_tlast. Eleven codestreams of three "
+                "slices end the case, with bytes 0x30 between the last precinct of slice 0 and the slice header "
+                "of slice 1: one byte at each of the eight byte positions of a beat, then two, three and four "
+                "bytes that run into the next beat.")
     case.add(small(51, faults=[Fault("pih", field="nly", amount=2)]))
     case.add(small(52))
     case.add(small(53, faults=[Fault("cdt", field="depth", amount=10)]))
@@ -240,6 +239,8 @@ def header():
     case.add(small(58, height=6, faults=[Fault("missing_slh", precinct=2)]))
     case.add(small(59))
     case.add(coding_modes_picture()).add(prediction_picture()).add(odd_height_picture())
+    for picture in stray_pictures():
+        case.add(picture)
     return case
 
 
@@ -353,7 +354,7 @@ def prediction_picture():
 def odd_height_picture():
     return encode.encode(PictureConfig(width=192, height=3, nlx=2, slice_height=1, significance=0.0, seed=131))
 
-def stray():
+def stray_pictures():
     # padding after each precinct moves slice 1's header to the byte position wanted
     def picture(seed, count, position):
         settings = dict(width=128, height=6, nlx=5, slice_height=1, seed=seed)
@@ -362,14 +363,9 @@ def stray():
         assert padded.markers[2] % 8 == position
         return with_stray_bytes(padded, 1, count)
 
-    case = Case("stray", "Eleven codestreams of three slices with bytes 0x30 between the last precinct of "
-                "slice 0 and the slice header of slice 1: one byte at each of the eight byte positions of a "
-                "beat, then two, three and four bytes that run into the next beat.")
-    for position in range(8):
-        case.add(picture(111 + position, 1, position))
-    for count in (2, 3, 4):
-        case.add(picture(117 + count, count, 9 - count))
-    return case
+    pictures = [picture(111 + position, 1, position) for position in range(8)]
+    pictures += [picture(117 + count, count, 9 - count) for count in (2, 3, 4)]
+    return pictures
 
 
 def stalled():
@@ -403,8 +399,8 @@ def stalled():
     return case.add(fourth, gaps=[(packet_three[1], model.Gap(40))])
 
 
-RUNS = [workload, idle, fetch, backpressure, errors, truncated, header, mixed, overrun, reset_core,
-        reset_ring, registers, stray, stalled]
+RUNS = [workload, idle, fetch, backpressure, errors, header, mixed, overrun, reset_core,
+        reset_ring, registers, stalled]
 
 RUNS_B0 = [overrun_b0]
 
@@ -413,15 +409,13 @@ EXPECTED = {
     "idle": (0, 0),
     "fetch": (0, 0),
     "backpressure": (0, 0),
-    "errors": (model.LENGTH | model.SIZE, 3),
-    "truncated": (model.TRUNCATED, 2),
+    "errors": (model.LENGTH | model.SIZE | model.TRUNCATED, 5),
     "header": (model.HEADER | model.MARKER, 1),
     "mixed": (0, 0),
     "overrun": (0, 0),
     "reset_core": (0, 0),
     "reset_ring": (0, 0),
     "registers": (model.LENGTH, 1),
-    "stray": (model.MARKER, 0),
     "stalled": (model.LENGTH, 2),
 }
 

@@ -602,11 +602,11 @@ class Decoder:
             self.state = SLICE
             self.slice_header()
 
-    # a first byte other than 0xFF is taken alone, so that the scan that follows the
-    # error can find a marker that starts in the next byte
+    # a first byte other than 0xFF, or a 0xFF before another 0xFF, is taken alone, so that
+    # the scan that follows the error can find a marker that starts in the next byte
     def marker(self):
         marker = self.take(2)
-        if marker[0] != 0xFF:
+        if marker[0] != 0xFF or marker[1] == 0xFF:
             self.position -= 1
             self.fail(MARKER)
         return marker

@@ -1082,15 +1082,15 @@ module xsfe_tb;
       "fetch":        run_fetch();
       "backpressure": run_stream(50);
       "errors":       run_stream(80);
-      "truncated":    run_stream(80);
       "header":       run_stream(80);
       "mixed":        run_stream(80);
       "overrun":      run_overrun();
-      "reset_core":   run_reset_core();
+      "reset_core": begin
+        run_reset_core();
+        run_reset_write();
+      end
       "reset_ring":   run_reset_ring();
       "registers":    run_registers();
-      "stray":        run_stream(80);
-      "reset_write":  run_reset_write();
       "stalled":      run_stalled();
       default:        fail($sformatf("no run named '%s'", test));
     endcase
