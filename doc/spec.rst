@@ -424,6 +424,12 @@ four bits a plane to its pointer. A lane decodes one code group a cycle when
 its windows hold the bits that the group needs, and sends at most one beat a
 cycle.
 
+A lane's output is a register with one skid register behind it, which takes a
+beat when ``lane_ready`` is low. The beat in the output register is presented
+and stays until it is taken. The beat in the skid register is not yet
+presented, so a drop of the lane's job or a flush discards it, also when the
+job's last group was decoded in the cycle of the drop.
+
 The end-of-subpacket flag (``end_of_subpacket``) is one register a lane. It is
 set when a decoding step needs more bits than a stream's window holds and every
 word of that subpacket has already been fetched, so that the next fetch would

@@ -243,6 +243,8 @@ module unpack_lane
   logic                         beat_last;
   logic                         lane_valid_next;
   logic                         skid_valid_next;
+  logic                         skid_drop;
+  logic                         skid_move;
   logic [63:0]                  skid_data;
   logic [15:0]                  skid_tag;
   logic                         skid_last;
@@ -1033,13 +1035,17 @@ module unpack_lane
     end
   end
 
+  // a beat in the skid register was never presented, so a drop discards it, also when the job ended in that cycle
+  assign skid_drop = lane_abort || flush;
+  assign skid_move = skid_valid && !skid_drop;
+
   always_comb begin
     if (!lane_valid || lane_ready) begin
-      lane_valid_next = skid_valid || beat_valid;
+      lane_valid_next = skid_move || beat_valid;
       skid_valid_next = 1'b0;
     end else begin
       lane_valid_next = 1'b1;
-      skid_valid_next = skid_valid || beat_valid;
+      skid_valid_next = skid_move || beat_valid;
     end
   end
 
@@ -1059,7 +1065,7 @@ module unpack_lane
       lane_tag <= '0;
       lane_last <= 1'b0;
     end else if (!lane_valid || lane_ready) begin
-      if (skid_valid) begin
+      if (skid_move) begin
         lane_data <= skid_data;
         lane_tag <= skid_tag;
         lane_last <= skid_last;
