@@ -397,15 +397,40 @@ A fetch takes these steps, one cycle each:
    registered port-B address;
 #. the SRAM read;
 #. the read-data register at the macro's pins;
-#. the crossbar register at the lane's edge, which loads the stream's window
-   directly in the next cycle.
+#. the crossbar register at the lane's edge.
 
-A job's first code group needs the first word of each of its four subpackets.
-The lane requests them on consecutive cycles in order of use (significance,
-count, data, sign). Without contention the count word is decoded in the cycle
-after it arrives, the data word in the cycle after that, and the signs are
-attached in the output register, so the first code group is valid at most 9
-cycles after the first request. An empty subpacket is not fetched.
+A word requested in cycle n is in the crossbar register in cycle n + 4 and in
+its stream's window register from cycle n + 5. The count step decodes only
+from its window register, so that the bit-pointer loop starts from registers.
+The data and sign steps also decode from the crossbar register, in the cycle
+in which their word arrives.
+
+A job's first code group needs the first word of each non-empty subpacket, and
+the second data word when its bitplanes do not fit the first. Which it needs is
+not known before its count is decoded, so the lane requests, on consecutive
+cycles, the significance word, the count word, the first data word, the second
+data word if the data subpacket has one, and the sign word. An empty subpacket
+is not fetched. The slowest first group has all five words and is valid at the
+lane's port 9 cycles after the first request:
+
+==================  =========  =======  ==============
+word                requested  arrives  decoded
+==================  =========  =======  ==============
+significance        0          4        6, count step
+count               1          5        6, count step
+first data word     2          6        7, data step
+second data word    3          7        7, data step
+sign                4          8        8, sign step
+==================  =========  =======  ==============
+
+The sign step loads the beat into the output register, so the group is valid
+in cycle 9. A packet without a significance subpacket, raw packets among them,
+needs one request less, and its first group is valid in cycle 8.
+
+One rule orders these requests and every later one. A stream goes first while
+its window holds and awaits fewer words than one code group can need from it
+(two for data, one for the others), in order of use. Otherwise data, count,
+sign and significance follow in that order.
 
 Lanes
 ~~~~~
@@ -413,16 +438,17 @@ Lanes
 Each lane has four stream buffers, one for each subpacket, each with its own
 bit pointer, its window register and prefetch of up to two words. Prefetch of a
 stream stops at its subpacket's end. The count pointer loop and the data
-pointer loop each close in one cycle, as flat logic behind the window registers
-with no arbitration inside the loop. The count loop masks the two oldest count
-words below the pointer and finds the first zero in them, and the bit after
-that zero is the next pointer, so the leading-ones detect gives the new pointer
-without a window shift or a length add. The unary value and its bitplane count
-are taken from the same zero's place, beside the loop, and the predictor from
-the line above is registered a cycle ahead of its group. The data loop adds
-four bits a plane to its pointer. A lane decodes one code group a cycle when
-its windows hold the bits that the group needs, and sends at most one beat a
-cycle.
+pointer loop each close in one cycle, as flat logic with no arbitration inside
+the loop, the count loop behind its window register and the data loop behind
+its window register and the crossbar register. The count loop masks the two
+oldest count words below the pointer and finds the first zero in them, and the
+bit after that zero is the next pointer, so the leading-ones detect gives the
+new pointer without a window shift or a length add. The unary value and its
+bitplane count are taken from the same zero's place, beside the loop, and the
+predictor from the line above is registered a cycle ahead of its group. The
+data loop adds four bits a plane to its pointer. A lane decodes one code group
+a cycle when its windows hold the bits that the group needs, and sends at most
+one beat a cycle.
 
 A lane's output is a register with one skid register behind it, which takes a
 beat when ``lane_ready`` is low. The beat in the output register is presented

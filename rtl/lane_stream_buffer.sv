@@ -1,6 +1,7 @@
 module lane_stream_buffer #(
   parameter int SLOTS = 3,
-  parameter int VIEW = 32
+  parameter int VIEW = 32,
+  parameter bit ARRIVING = 1'b0
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -64,10 +65,10 @@ module lane_stream_buffer #(
     end
   end
 
-  // view from the bit pointer
+  // view from the bit pointer, with ARRIVING also over the word that lands in this cycle
   always_comb begin
     for (int i = 0; i < SPAN; i++) begin
-      joined[32*(SPAN-i)-1 -: 32] = slot[i];
+      joined[32*(SPAN-i)-1 -: 32] = ARRIVING ? filled[i] : slot[i];
     end
   end
 

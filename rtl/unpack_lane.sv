@@ -157,9 +157,11 @@ module unpack_lane
   logic [59:0]                  data_view;
   logic [4:0]                   data_pointer;
   logic [2:0]                   data_held;
+  logic [2:0]                   data_arrived;
   logic [3:0]                   sign_view;
   logic [4:0]                   sign_pointer;
   logic [1:0]                   sign_held;
+  logic [2:0]                   sign_arrived;
 
   logic                         counting;
   logic [2:0]                   band;
@@ -376,7 +378,7 @@ module unpack_lane
     end
   end
 
-  // an empty stream goes first in order of use, then data, count, sign and significance
+  // a short stream goes first in order of use, then data, count, sign and significance
   assign slots[0] = 4'(SIGNIFICANCE_SLOTS);
   assign slots[1] = 4'(COUNT_SLOTS);
   assign slots[2] = 4'(DATA_SLOTS);
@@ -402,7 +404,8 @@ module unpack_lane
                     && (words_remain[x]
                         || (end_of_subpacket && starved_before[x] && outstanding_now[x] == 3'd0));
       end
-      urgent[x] = wanted[x] && (fill[x] == 4'd0);
+      // data is short below two words, since a group's bitplanes can span two words and its signs come after them
+      urgent[x] = wanted[x] && (fill[x] < ((x == 2) ? 4'd2 : 4'd1));
     end
     if (urgent[0]) begin
       chosen = 2'd0;
@@ -542,8 +545,9 @@ module unpack_lane
   );
 
   lane_stream_buffer #(
-    .SLOTS (DATA_SLOTS),
-    .VIEW  (60)
+    .SLOTS    (DATA_SLOTS),
+    .VIEW     (60),
+    .ARRIVING (1'b1)
   ) u_data (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -559,8 +563,9 @@ module unpack_lane
   );
 
   lane_stream_buffer #(
-    .SLOTS (SIGN_SLOTS),
-    .VIEW  (4)
+    .SLOTS    (SIGN_SLOTS),
+    .VIEW     (4),
+    .ARRIVING (1'b1)
   ) u_sign (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -830,9 +835,10 @@ module unpack_lane
     end
   end
 
-  // data stage
+  // data stage, which also decodes from a word in the cycle that it arrives
+  assign data_arrived = data_held + 3'(push[2]);
   assign data_total = {3'b000, data_pointer} + {2'b00, data_stage_planes, 2'b00};
-  assign data_ready = data_total <= {data_held, 5'd0};
+  assign data_ready = data_total <= {data_arrived, 5'd0};
   assign data_advance = data_stage_valid && data_ready && (!sign_stage_valid || sign_advance) && !fetch_stall;
   assign lack[2] = data_stage_valid && !data_ready;
   assign data_stage_e = data_stage_truncation + data_stage_planes;
@@ -885,11 +891,13 @@ module unpack_lane
                       + 3'(sign_stage_nonzero[3]);
   assign sign_total = {2'b00, sign_pointer} + 7'(sign_count);
 
-  // bits held past the pointer, up to four, against the number of nonzero coefficients
+  // bits held or arriving past the pointer, up to four, against the number of nonzero coefficients
+  assign sign_arrived = 3'(sign_held) + 3'(push[3]);
+
   always_comb begin
-    if (sign_held >= 2'd2) begin
+    if (sign_arrived >= 3'd2) begin
       sign_room = 3'd4;
-    end else if (sign_held == 2'd1) begin
+    end else if (sign_arrived == 3'd1) begin
       sign_room = (sign_pointer <= 5'd28) ? 3'd4 : 3'(6'd32 - 6'(sign_pointer));
     end else begin
       sign_room = 3'd0;

@@ -701,9 +701,11 @@ module unpack_lane_tb;
   int flush_at;
   bit flushed;
 
-  function automatic int job_streams(input int index);
+  // one request for each non-empty subpacket, and a second one for data of more than one word
+  function automatic int job_first_requests(input int index);
     return int'(job_record[index].significance_words != 0) + int'(job_record[index].count_words != 0)
-           + int'(job_record[index].data_words != 0) + int'(job_record[index].sign_words != 0);
+           + int'(job_record[index].data_words != 0) + int'(job_record[index].data_words > 1)
+           + int'(job_record[index].sign_words != 0);
   endfunction
 
   function automatic bit precinct_started(input int phase, input int number);
@@ -804,10 +806,11 @@ module unpack_lane_tb;
           abort_after[i] = ($urandom_range(99) < abort_chance) ? 1 + $urandom_range(job_group_count[index]) : -1;
         end
 
-        // the first request of each non-empty subpacket goes out on consecutive cycles, in order of use
-        if (lane_current[i] >= 0 && fetch_request[i] && request_count[i] < job_streams(lane_current[i])) begin
-          if (request_count[i] > 0 && grant_percent == 100 && (request_last_cycle[i] != cycle - 1
-                                                              || request_last_stream[i] >= int'(fetch_stream[i]))) begin
+        // the first requests go out on consecutive cycles, in order of use, with the second data word before the signs
+        if (lane_current[i] >= 0 && fetch_request[i] && request_count[i] < job_first_requests(lane_current[i])) begin
+          if (request_count[i] > 0 && grant_percent == 100
+              && (request_last_cycle[i] != cycle - 1 || request_last_stream[i] > int'(fetch_stream[i])
+                  || (request_last_stream[i] == int'(fetch_stream[i]) && fetch_stream[i] != STREAM_DATA))) begin
             report_failure($sformatf("lane %0d asks for stream %0d out of order at the start of job %0d", i,
                                      fetch_stream[i], lane_current[i]));
           end
