@@ -214,9 +214,16 @@ two lanes request one line memory port         the memory port's round-robin arb
                                                as for banks
 a lane reads counts that are not yet written   the request waits on the progress count and never
                                                reaches the memory
-splitter write and lane read of one bank       they use different ports and never one address
-                                               (a packet is read only once it is written, and its
+splitter write and lane read of one bank       they use different ports, and a read within a
+                                               lane's packet never meets a write of its row (a
+                                               packet is read only once it is written, and its
                                                words are written again only after release)
+lane read of the row that the splitter writes  the grant is withdrawn, and the lane keeps its
+in the same cycle                              request and is granted within ``LANES`` cycles
+                                               after that, so it reads the new word. The macro
+                                               never sees a read and a write of one row in one
+                                               cycle. Only an A0 read past a packet's end can
+                                               meet a write in this way
 STATUS write of 1 and a set in the same cycle  the set wins: the bit stays 1
 DROPS write and a drop in the same cycle       the write wins: the count is 0
 flush while jobs run                           every job is dropped; beats already presented are

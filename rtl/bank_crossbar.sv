@@ -13,6 +13,8 @@ module bank_crossbar
   output logic [LANES-1:0]            fetch_return_valid,
   output logic [LANES-1:0][1:0]       fetch_return_stream,
   output logic [LANES-1:0][31:0]      fetch_return_data,
+  input  logic [BANKS-1:0]            bank_write_enable,
+  input  logic [BANKS-1:0][7:0]       bank_write_row,
   output logic [BANKS-1:0]            bank_read_enable,
   output logic [BANKS-1:0][7:0]       bank_read_row,
   input  logic [BANKS-1:0][31:0]      bank_read_data
@@ -22,12 +24,28 @@ module bank_crossbar
 
   logic [BANKS-1:0][LANES-1:0] bank_request;
   logic [BANKS-1:0][LANES-1:0] bank_grant;
+  logic [BANKS-1:0][LANES-1:0] read_grant;
+  logic [LANES-1:0]            row_written;
 
   // requests by bank
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int i = 0; i < LANES; i++) begin
         bank_request[b][i] = fetch_request[i] & (fetch_bank[i] == 4'(b));
+      end
+    end
+  end
+
+  // lanes whose row port A writes in this cycle
+  // the macro has no conflict handling, so such a grant is withdrawn after arbitration and the lane asks again in
+  // the next cycle. The compare runs beside the arbiter and adds one gate to the grant path.
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      row_written[i] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (fetch_bank[i] == 4'(b) && bank_write_enable[b] && fetch_row[i] == bank_write_row[b]) begin
+          row_written[i] = 1'b1;
+        end
       end
     end
   end
@@ -46,7 +64,8 @@ module bank_crossbar
   // port-B address of each bank
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_read_enable[b] = |bank_request[b];
+      read_grant[b] = bank_grant[b] & ~row_written;
+      bank_read_enable[b] = |read_grant[b];
       bank_read_row[b] = '0;
       for (int i = 0; i < LANES; i++) begin
         bank_read_row[b] = bank_read_row[b] | (fetch_row[i] & {8{bank_grant[b][i]}});
@@ -59,7 +78,7 @@ module bank_crossbar
     for (int i = 0; i < LANES; i++) begin
       fetch_grant[i] = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
-        fetch_grant[i] = fetch_grant[i] | bank_grant[b][i];
+        fetch_grant[i] = fetch_grant[i] | read_grant[b][i];
       end
     end
   end

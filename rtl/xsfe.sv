@@ -390,6 +390,8 @@ module xsfe #(
     .fetch_return_valid  (fetch_return_valid),
     .fetch_return_stream (fetch_return_stream),
     .fetch_return_data   (fetch_return_data),
+    .bank_write_enable   (bank_write_enable),
+    .bank_write_row      (bank_write_row),
     .bank_read_enable    (bank_read_enable),
     .bank_read_row       (bank_read_row),
     .bank_read_data      (bank_read_data)

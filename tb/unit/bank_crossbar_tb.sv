@@ -51,6 +51,8 @@ module bank_crossbar_tb #(
     .fetch_return_valid  (fetch_return_valid),
     .fetch_return_stream (fetch_return_stream),
     .fetch_return_data   (fetch_return_data),
+    .bank_write_enable   (bank_write_enable),
+    .bank_write_row      (bank_write_row),
     .bank_read_enable    (bank_read_enable),
     .bank_read_row       (bank_read_row),
     .bank_read_data      (bank_read_data)
