@@ -1,6 +1,6 @@
 --- a/rtl/unpack_lane.sv
 +++ b/rtl/unpack_lane.sv
-@@ -270,8 +270,8 @@
+@@ -274,8 +274,8 @@
    logic [2:0]                   reads_in_flight;
    logic [2:0]                   reads_in_flight_next;
  

@@ -29,7 +29,7 @@
  
    // lanes to crossbar, crossbar to banks
    logic [LANES-1:0]                  fetch_request;
-@@ -430,7 +432,8 @@
+@@ -432,7 +434,8 @@
        .lane_last               (lane_last[i]),
        .lane_data               (lane_data[64*i +: 64]),
        .lane_tag                (lane_tag[16*i +: 16]),
@@ -39,7 +39,7 @@
      );
    end
  
-@@ -473,6 +476,16 @@
+@@ -475,6 +478,16 @@
      .core_read_data   (core_read_data)
    );
  
@@ -56,7 +56,7 @@
    reg_file #(
      .LANES (LANES)
    ) u_regs (
-@@ -494,7 +507,8 @@
+@@ -496,7 +509,8 @@
      .error_marker     (error_marker),
      .precinct_dropped (precinct_dropped),
      .front_busy       (front_busy),
