@@ -26,16 +26,25 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # test mode
 if {$timing_mode eq "func"} {
-    # functional operation: the chains capture and the reset synchronizers are in use
-    set_case_analysis 0 [get_ports scan_en]
     # functional operation: the reset bypass is off
     set_case_analysis 0 [get_ports scan_mode]
+    # functional operation: the core chains capture and the clock gates follow their enables. These pins are held
+    # in place of scan_en, which stays free so that its paths to the ring chain's scan enables are timed here
+    # against clk_ring.
+    set ring_scan_enables [lmap pin [get_pins -of_objects [all_registers -clock clk_ring] -filter "lib_pin_name == SCE"] {
+        get_full_name $pin
+    }]
+    set core_scan_enables [lmap pin [get_pins */SCE] {
+        if {[get_full_name $pin] in $ring_scan_enables} continue
+        set pin
+    }]
+    set_case_analysis 0 $core_scan_enables
 } elseif {$timing_mode eq "shift"} {
     # scan shift: the raw reset ports reach the flops past their synchronizers; scan_en stays free, so its own
     # paths to the scan enables and the clock gates' test inputs are timed against the scan port budget
     set_case_analysis 1 [get_ports scan_mode]
-    # the ring chain shifts on clk_ring, asynchronous to clk_core, so its scan enables are held here and scan_en is
-    # timed against clk_core alone; the flow bounds scan_en's paths to them within one core period
+    # the ring chain shifts on clk_ring, asynchronous to clk_core. Its scan enables are held here, because scan_en
+    # timed against both clocks in one mode would cross between them with no bound, and func times them instead.
     set_case_analysis 1 [get_pins -of_objects [all_registers -clock clk_ring] -filter "lib_pin_name == SCE"]
 } else {
     # the flow holds scan_mode as the functional mode does, and shift times the reset bypass behind it
@@ -92,12 +101,19 @@ set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[16]}]
 set_output_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] [get_ports {scan_out[16]}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[16]}]
 
-# scan_en takes half the core chains' period in both sign-off modes. The flow gives it one core period from the
-# port, which is tighter than the shift budget, so that its tree is built for it without an exception.
+# scan_en takes half the period of the clock that it is timed against, clk_ring at the ring chain in func and
+# clk_core at the core chains and clock gates in shift. The flow gives it one core period from the port, and the
+# crossing bound below to the ring chain, both tighter than the shift budget, so that its tree is built for it
+# without an exception.
 set scan_enable [get_ports scan_en]
-set scan_enable_delay [expr {$timing_mode eq "implementation" ? 0.0 : 0.5 * $core_period}]
-set_input_delay {*}$core_outside -max $scan_enable_delay $scan_enable
-set_input_delay {*}$core_outside -min 0.0 $scan_enable
+if {$timing_mode eq "func"} {
+    set_input_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] $scan_enable
+    set_input_delay {*}$ring_outside -min 0.0 $scan_enable
+} else {
+    set scan_enable_delay [expr {$timing_mode eq "implementation" ? 0.0 : 0.5 * $core_period}]
+    set_input_delay {*}$core_outside -max $scan_enable_delay $scan_enable
+    set_input_delay {*}$core_outside -min 0.0 $scan_enable
+}
 
 # resets
 # rst_core_n and rst_ring_n are asynchronous and are released through two-stage synchronizers, so each is bounded

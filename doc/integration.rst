@@ -137,17 +137,26 @@ interface   direction  budget (outside the block)    load or driver
 ``scan_*``  in, out    half the period of its clock  sg13g2_buf_4, 30 fF
 ==========  =========  ============================  ===================
 
-The clock and reset ports are also driven by ``sg13g2_buf_4`` in the
-constraints. Setup uncertainty is 0.2 ns, hold uncertainty 50 ps, and the
-on-chip variation 5% on cells and wires.
+``scan_en`` has the scan budget against ``clk_core`` at the core chains and
+the clock gates, and against ``clk_ring`` at the ring chain (Test). The clock
+and reset ports are also driven by ``sg13g2_buf_4`` in the constraints. Setup
+uncertainty is 0.2 ns, hold uncertainty 50 ps, and the on-chip variation 5% on
+cells and wires.
 
 Test
 ----
 
 In scan shift, ``scan_en`` and ``scan_mode`` are both 1, and chains 0 to 15
 shift on ``clk_core`` and chain 16 on ``clk_ring``. In function mode both
-are 0. The SRAMs have no BIST connection and are not tested by scan. The scan
-ports are on Metal4. The chain lengths are those of run r26.
+are 0. A change of ``scan_en`` must reach the port between 0 and 20 ns after a
+rising edge of ``clk_core`` and also between 0 and 20 ns after a rising edge
+of ``clk_ring``, counted as the port budgets are. The two clocks are
+asynchronous, so each window is timed on its own, the first in ``shift`` and
+the second in ``func``, and a tester that runs both clocks changes ``scan_en``
+where the two windows overlap. While a clock is stopped it sets no window,
+provided that its next rising edge comes at least 20 ns after the change. The
+SRAMs have no BIST connection and are not tested by scan. The scan ports are
+on Metal4. The chain lengths are those of run r26.
 
 .. begin generated scan port table, written by scripts/pin_table.py from the routed DEF
 
@@ -227,10 +236,12 @@ corner. Read with all their lines, they give the block's worst slack within
 
 The models and the constraints of ``shift`` hold ``scan_mode`` at 1 and time
 ``scan_en`` as a scan port against ``clk_core``, with the ring chain's scan
-enables held, and those of ``func`` hold both at 0, so each mode has its own
-models. The slow and fast parasitics are one extraction with the kit's
-nominal rules, with capacitance scaled by 1.12 and 0.88. The SRAM's fast view
-is at -55 C, where the standard cells' is at -40 C.
+enables held. Those of ``func`` hold ``scan_mode`` at 0, and the core chains'
+scan enables and the clock gates' test enables at 0 in place of ``scan_en``,
+which they time against ``clk_ring`` at the ring chain. Each mode therefore
+has its own models. The slow and fast parasitics are one extraction with the
+kit's nominal rules, with capacitance scaled by 1.12 and 0.88. The SRAM's fast
+view is at -55 C, where the standard cells' is at -40 C.
 
 The B0 stepping
 ---------------

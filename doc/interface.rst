@@ -292,7 +292,8 @@ In shift mode (``scan_en`` and ``scan_mode`` at 1) chain c shifts from
 ``scan_in[c]`` to ``scan_out[c]`` on every rising edge of its clock, chains 0
 to 15 on ``clk_core`` and chain 16 on ``clk_ring``. Chain lengths and order
 are in the run record of the placement that stitched them. In func mode both
-inputs are 0 and ``scan_out`` holds no meaning. ``scan_en`` is timed against
-``clk_core`` with half the 40 ns shift period outside the block, and reaches
-the ring chain's flops within one core period of the port, so it may change
-between any two test clock edges.
+inputs are 0 and ``scan_out`` holds no meaning. ``scan_en`` switches the
+chains of both clocks, so it is timed against each of them, with half the
+40 ns shift period outside the block. It may change only in the first half of
+a cycle of each running test clock, as the integration notes give it
+(Otranto-XSFE integration notes, Test).

@@ -526,11 +526,16 @@ the core's acknowledge is still falling.
 In ``shift`` mode ``scan_mode`` is 1, so each ``reset_sync`` passes its raw
 reset port, and ``scan_en`` is 1 while the chains shift, which also forces every
 clock gate on through its test enable. In ``func`` both are 0. Every register is
-a scan flop. The ``shift`` constraints hold only ``scan_mode``, so ``scan_en``
-itself is timed there as a scan port, with half the 40 ns period against
-``clk_core``, to every scan enable of the core chains and every clock gate's
-test enable. The ring chain shifts on ``clk_ring``, which stays asynchronous to
-``clk_core`` in ``shift``, so the constraints hold its scan enables there.
+a scan flop. The ``shift`` constraints hold ``scan_mode`` but not ``scan_en``,
+so ``scan_en`` itself is timed there as a scan port, with half the 40 ns period
+against ``clk_core``, to every scan enable of the core chains and every clock
+gate's test enable. The ring chain shifts on ``clk_ring``, which stays
+asynchronous to ``clk_core`` in ``shift``, and a port timed against both clocks
+in one mode would leave its paths between them unbounded, so the ``shift``
+constraints hold the ring chain's scan enables. The ``func`` constraints hold
+the core chains' scan enables and the clock gates' test enables at 0 in place of
+``scan_en``, and time ``scan_en`` against ``clk_ring``, with half its period, to
+the ring chain's scan enables.
 The layout flow times ``scan_en`` within one core period from the port to all
 of them, the ring chain's within the bound of a crossing, which is tighter than
 the shift budget, so no exception is needed. Scan enable and the synchronized core reset each reach about 15,000
