@@ -49,13 +49,13 @@ $(BUILD)/scan.odb: $(call sum,flow/scan_swap.tcl $(COMMON) $(BUILD)/floorplan.od
 $(BUILD)/grid.odb: $(call sum,flow/grid.tcl $(COMMON) $(BUILD)/scan.odb)
 $(BUILD)/global.odb: $(call sum,flow/global_place.tcl $(COMMON) $(BUILD)/grid.odb)
 $(BUILD)/spares.odb: $(call sum,flow/spares.tcl $(COMMON) $(BUILD)/global.odb)
-$(BUILD)/stitched.odb: $(call sum,flow/scan_stitch.tcl $(COMMON) $(BUILD)/spares.odb)
+$(BUILD)/stitched.odb: $(call sum,flow/scan_stitch.tcl flow/clock_source.tcl $(COMMON) $(BUILD)/spares.odb)
 $(BUILD)/placed.odb: $(call sum,flow/detail_place.tcl flow/fanout_tree.tcl $(COMMON) $(BUILD)/stitched.odb)
 $(BUILD)/reports/place_setup.txt: $(call sum,flow/report_place.tcl $(COMMON) $(BUILD)/placed.odb)
 $(BUILD)/cts.odb: $(call sum,flow/cts.tcl flow/timing_summary.tcl flow/macro_branch.tcl tools/hooks/clock_tree.tcl $(COMMON) $(BUILD)/placed.odb)
 $(BUILD)/route_global.odb: $(call sum,flow/route_global.tcl flow/timing_summary.tcl $(COMMON) $(BUILD)/cts.odb)
 $(BUILD)/routed.odb: $(call sum,flow/route_detail.tcl $(COMMON) $(BUILD)/route_global.odb)
-$(BUILD)/final.odb: $(call sum,flow/eco.tcl flow/macro_branch.tcl $(COMMON) $(BUILD)/routed.odb \
+$(BUILD)/final.odb: $(call sum,flow/eco.tcl flow/macro_branch.tcl flow/clock_source.tcl $(COMMON) $(BUILD)/routed.odb \
 	$(BUILD)/routed_slow.spef $(BUILD)/routed_fast.spef)
 
 STAGE_SCRIPT = $(firstword $(filter flow/%.tcl,$(patsubst $(SUMS)/%.sha256,%,$^)))

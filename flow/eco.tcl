@@ -22,6 +22,7 @@ global_route -start_incremental
 # the macro leaves' taps: a tap driven by a weaker cell than the leaf itself slows the macros' clock with its slew,
 # and gets the leaf's cell
 source flow/macro_branch.tcl
+source flow/clock_source.tcl
 set leaves [macro_leaves]
 lassign [branch_of [branch_root [[[lindex $leaves 0 0] findITerm A] getNet]]] branch_nets branch_registers
 puts "extracted [macro_summary $leaves $branch_registers]"
@@ -56,18 +57,22 @@ foreach net [$block getNets] {
         }
     }
     if {$design_registers > 0} {
-        lappend shared_leaves [list $net {*}[lrange [$driver getAvgXY] 1 2] [expr {$design_registers + [llength $spares]}]]
+        lappend shared_leaves [list $net {*}[lrange [$driver getAvgXY] 1 2] [expr {$design_registers + [llength $spares]}] \
+            [clock_source $net]]
     } else {
         lappend stray_spares {*}$spares
     }
 }
-# the nearest leaf with room under the kit's fanout limit (run r21 put two spares on a leaf of eight registers)
+# the nearest leaf of the same clock with room under the kit's fanout limit (run r21 put two spares on a leaf of
+# eight registers). The spare was stitched into its clock's chain, so a leaf of the other clock would put a crossing
+# into that chain.
 foreach clock_pin $stray_spares {
     lassign [$clock_pin getAvgXY] found x y
+    set source [clock_source [$clock_pin getNet]]
     set nearest ""
     for {set index 0} {$index < [llength $shared_leaves]} {incr index} {
-        lassign [lindex $shared_leaves $index] net leaf_x leaf_y loads
-        if {$loads >= $tree_leaf_size} continue
+        lassign [lindex $shared_leaves $index] net leaf_x leaf_y loads leaf_source
+        if {$loads >= $tree_leaf_size || $leaf_source ne $source} continue
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$nearest eq "" || $distance < $nearest_distance} {
             set nearest $index
