@@ -65,7 +65,7 @@ foreach net [$block getNets] {
 }
 # the nearest leaf of the same clock with room under the kit's fanout limit (run r21 put two spares on a leaf of
 # eight registers). The spare was stitched into its clock's chain, so a leaf of the other clock would put a crossing
-# into that chain.
+# into that chain. Where every leaf of its clock is full the spare keeps the leaf that the tree gave it.
 foreach clock_pin $stray_spares {
     lassign [$clock_pin getAvgXY] found x y
     set source [clock_source [$clock_pin getNet]]
@@ -80,7 +80,8 @@ foreach clock_pin $stray_spares {
         }
     }
     if {$nearest eq ""} {
-        error "eco: no clock leaf has room for [[$clock_pin getInst] getName]"
+        puts "spare [[$clock_pin getInst] getName] stays on [[$clock_pin getNet] getName]: every leaf of $source is full"
+        continue
     }
     set net [lindex $shared_leaves $nearest 0]
     lset shared_leaves $nearest 3 [expr {[lindex $shared_leaves $nearest 3] + 1}]

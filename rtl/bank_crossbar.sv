@@ -25,7 +25,7 @@ module bank_crossbar
   logic [BANKS-1:0][LANES-1:0] bank_request;
   logic [BANKS-1:0][LANES-1:0] bank_grant;
   logic [BANKS-1:0][LANES-1:0] read_grant;
-  logic [BANKS-1:0]            row_written;
+  logic [BANKS-1:0][LANES-1:0] row_written;
 
   // requests by bank
   always_comb begin
@@ -47,19 +47,27 @@ module bank_crossbar
     );
   end
 
-  // port-B address of each bank
-  // the macro has no conflict handling, so a grant of the row that port A writes in this cycle is withdrawn and
-  // the lane asks again. The granted row is compared at the bank, where it meets the written row, so that one
-  // bit a bank, not the written rows, travels back to the lanes' grants.
+  // rows that port A writes in this cycle, for each bank and lane
+  // the macro has no conflict handling, so a grant of the row that port A writes in the same cycle is withdrawn
+  // after arbitration and the lane asks again. Each bank compares the rows of the lanes with the written row, which
+  // both reach the bank anyway, in parallel with its arbiter, so the grant path gains one gate.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < LANES; i++) begin
+        row_written[b][i] = bank_write_enable[b] && fetch_row[i] == bank_write_row[b];
+      end
+    end
+  end
+
+  // port-B address of each bank
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      read_grant[b] = bank_grant[b] & ~row_written[b];
+      bank_read_enable[b] = |read_grant[b];
       bank_read_row[b] = '0;
       for (int i = 0; i < LANES; i++) begin
         bank_read_row[b] = bank_read_row[b] | (fetch_row[i] & {8{bank_grant[b][i]}});
       end
-      row_written[b] = bank_write_enable[b] && bank_read_row[b] == bank_write_row[b];
-      read_grant[b] = bank_grant[b] & {LANES{!row_written[b]}};
-      bank_read_enable[b] = |read_grant[b];
     end
   end
 
