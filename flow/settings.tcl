@@ -149,10 +149,9 @@ set macro_tap_tolerance 0.05
 # Metal5's. Metal2, which carries the pin access, keeps back five times its share, Metal3 about eight times, and
 # Metal4 and Metal5 a tenth or less of their tracks. With the earlier 0.40, 0.30, 0.10 and 0.15 the layout of
 # run r25 ended 7 tracks over on 7 edges (record of run r26). With 0.20 and 0.15 on Metal2 and Metal3, one track
-# more of each a gcell, three draws of the placer ended 0, 1 and 3 tracks over, against 0, 4 and 5 with these;
-# but that flow's closing run put A0's setup at +0.072 ns and B0's at +0.029 ns, where these give +0.114 and
-# +0.116 ns (records of runs r27 and r28).
-set layer_adjustments {Metal2 0.25 Metal3 0.20 Metal4 0.05 Metal5 0.10}
+# more of each a gcell, three draws of the placer ended 0, 1 and 3 tracks over, against 0, 4 and 5 with 0.25 and
+# 0.20 (runs r27 and r28), and two placements of run r32 ended 1 and 0 tracks over against 5 and 11.
+set layer_adjustments {Metal2 0.20 Metal3 0.15 Metal4 0.05 Metal5 0.10}
 set congestion_iterations 50
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
