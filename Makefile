@@ -48,7 +48,7 @@ $(BUILD)/floorplan.odb: $(call sum,flow/floorplan.tcl $(COMMON) $(BUILD)/setup.o
 $(BUILD)/scan.odb: $(call sum,flow/scan_swap.tcl $(COMMON) $(BUILD)/floorplan.odb)
 $(BUILD)/grid.odb: $(call sum,flow/grid.tcl $(COMMON) $(BUILD)/scan.odb)
 $(BUILD)/global.odb: $(call sum,flow/global_place.tcl $(COMMON) $(BUILD)/grid.odb)
-$(BUILD)/spares.odb: $(call sum,flow/spares.tcl $(COMMON) $(BUILD)/global.odb)
+$(BUILD)/spares.odb: $(call sum,flow/spares.tcl flow/clock_source.tcl $(COMMON) $(BUILD)/global.odb)
 $(BUILD)/stitched.odb: $(call sum,flow/scan_stitch.tcl flow/clock_source.tcl $(COMMON) $(BUILD)/spares.odb)
 $(BUILD)/placed.odb: $(call sum,flow/detail_place.tcl flow/fanout_tree.tcl $(COMMON) $(BUILD)/stitched.odb)
 $(BUILD)/reports/place_setup.txt: $(call sum,flow/report_place.tcl $(COMMON) $(BUILD)/placed.odb)

@@ -34,13 +34,21 @@ proc kept_out {x y} {
     return 0
 }
 
-# clock pins of the functional flops, for the nearest leaf clock net
+# clock pins of the core's functional flops, for the nearest leaf clock net
+# spare flops stay off clk_ring: its 55 flops fill the tree's leaves of eight, so the tree put spares near the ring
+# on a leaf of their own (run r32), and the metal-only changes that spares serve are in the core
+source flow/clock_source.tcl
 set flops {}
+set sources [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-        lassign [$inst getLocation] x y
-        lappend flops [list $x $y [[$inst findITerm CLK] getNet]]
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $sources $net]} {
+        dict set sources $net [clock_source $net]
     }
+    if {[dict get $sources $net] ne "clk_core"} continue
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $net]
 }
 proc nearest_clock {x y} {
     set best ""
