@@ -96,7 +96,7 @@ case  failing case                                                 severity  fix
 8     In A0 a lane fetching past its packet's end read the bank    medium    The bank arbiter grants no read of the row that the         ``overrun`` with the memory assertions
       row that the splitter wrote in the same cycle.                         splitter writes in that cycle.                              (``make sim``): wide pictures with short sign
                                                                                                                                          subpackets
-9     ``scan_en`` into the ring chain's scan enables was timed in  medium    The ``func`` constraints time ``scan_en`` against           sign-off timing in ``func`` (run r31)
+9     ``scan_en`` into the ring chain's scan enables was timed in  medium    The ``func`` constraints time ``scan_en`` against           sign-off timing in ``func`` (run r33)
       no sign-off mode, only by the flow.                                    ``clk_ring`` into the ring chain and hold the other scan
                                                                              enables at 0.
 ====  ===========================================================  ========  ==========================================================  ==============================================

@@ -364,7 +364,7 @@ block meets the requirement that the input takes one word per cycle. The
 parser spends a cycle on each marker and header field group, and a cycle that
 ends a subpacket takes only that subpacket's last bytes, so a long stream is
 taken more slowly. In the sustained workload at 2 bits per sample the port
-takes 0.911 words a cycle (run r31, bench run ``workload``), with the lanes
+takes 0.919 words a cycle (run r33, bench run ``workload``), with the lanes
 below their own rate. The 6 code groups a cycle that eight lanes need at 0.75
 each take less than a word a cycle at 2 bits per sample.
 
