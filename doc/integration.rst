@@ -24,37 +24,38 @@ Each row below is one port or bus, or one lane's ports. A position is taken
 along the edge from the die's south-west corner, in y on the west and east
 edges and in x on the south edge, at the pin's centre. Within a row the bits
 are not in index order, so the exact place of each pin is taken from the LEF
-abstract. The table is generated from the routed DEF of run r26 by
-``make pin-table``.
+abstract. The table is generated from the routed DEF of run r33 by
+``make pin-table``. The flow places the pins from the placement, so the
+positions follow the layout: those of run r33 differ from run r26's.
 
 .. begin generated pin table, written by scripts/pin_table.py from the routed DEF
 
 =====  =========================================================================================  =============  ======  ====  =========  =======
 edge   ports                                                                                      dir            layer   pins  from (um)  to (um)
 =====  =========================================================================================  =============  ======  ====  =========  =======
+west   cs_tdata[63:0]                                                                             input          Metal3  64    1513.26    1582.98
+west   cs_tkeep[7:0]                                                                              input          Metal3  8     1534.26    1543.50
+west   cs_tlast                                                                                   input          Metal3  1     1532.58    1532.58
+west   cs_tready                                                                                  output         Metal3  1     1531.74    1531.74
+west   cs_tvalid                                                                                  input          Metal3  1     1530.90    1530.90
 west   clk_core                                                                                   input          Metal3  1     1383.48    1383.48
-west   cs_tvalid                                                                                  input          Metal3  1     1246.14    1246.14
-west   cs_tready                                                                                  output         Metal3  1     1245.30    1245.30
-west   cs_tlast                                                                                   input          Metal3  1     1244.46    1244.46
-west   cs_tkeep[7:0]                                                                              input          Metal3  8     1237.74    1243.62
-west   cs_tdata[63:0]                                                                             input          Metal3  64    1183.98    1236.90
-east   lane 0: lane_data[63:0], lane_last[0], lane_ready[0], lane_tag[15:0], lane_valid[0]        input, output  Metal3  83    2412.90    2481.78
-east   lane 1: lane_data[127:64], lane_last[1], lane_ready[1], lane_tag[31:16], lane_valid[1]     input, output  Metal3  83    2070.18    2412.06
-east   lane 2: lane_data[191:128], lane_last[2], lane_ready[2], lane_tag[47:32], lane_valid[2]    input, output  Metal3  83    1726.62    1929.06
-east   lane 3: lane_data[255:192], lane_last[3], lane_ready[3], lane_tag[63:48], lane_valid[3]    input, output  Metal3  83    1383.90    1452.78
-east   lane 4: lane_data[319:256], lane_last[4], lane_ready[4], lane_tag[79:64], lane_valid[4]    input, output  Metal3  83    1133.58    1383.06
-east   lane 5: lane_data[383:320], lane_last[5], lane_ready[5], lane_tag[95:80], lane_valid[5]    input, output  Metal3  83    697.62     766.50
+east   lane 0: lane_data[63:0], lane_last[0], lane_ready[0], lane_tag[15:0], lane_valid[0]        input, output  Metal3  83    2486.82    2624.58
+east   lane 1: lane_data[127:64], lane_last[1], lane_ready[1], lane_tag[31:16], lane_valid[1]     input, output  Metal3  83    2081.10    2412.06
+east   lane 2: lane_data[191:128], lane_last[2], lane_ready[2], lane_tag[47:32], lane_valid[2]    input, output  Metal3  83    1908.90    2069.34
+east   lane 3: lane_data[255:192], lane_last[3], lane_ready[3], lane_tag[63:48], lane_valid[3]    input, output  Metal3  83    1442.70    1725.78
+east   lane 4: lane_data[319:256], lane_last[4], lane_ready[4], lane_tag[79:64], lane_valid[4]    input, output  Metal3  83    1041.18    1318.38
+east   lane 5: lane_data[383:320], lane_last[5], lane_ready[5], lane_tag[95:80], lane_valid[5]    input, output  Metal3  83    697.62     1040.34
 east   lane 6: lane_data[447:384], lane_last[6], lane_ready[6], lane_tag[111:96], lane_valid[6]   input, output  Metal3  83    354.90     696.78
-east   lane 7: lane_data[511:448], lane_last[7], lane_ready[7], lane_tag[127:112], lane_valid[7]  input, output  Metal3  83    179.34     354.06
-south  scan_en                                                                                    input          Metal4  1     607.20     607.20
-south  ring_in_data[7:0]                                                                          input          Metal4  8     625.44     642.72
-south  ring_out_data[7:0]                                                                         output         Metal4  8     635.04     655.20
-south  clk_ring                                                                                   input          Metal4  1     643.68     643.68
-south  rst_ring_n                                                                                 input          Metal4  1     653.28     653.28
-south  rst_core_n                                                                                 input          Metal4  1     657.12     657.12
-south  scan_mode                                                                                  input          Metal4  1     658.08     658.08
-south  ring_in_valid                                                                              input          Metal4  1     662.88     662.88
-south  ring_out_valid                                                                             output         Metal4  1     675.36     675.36
+east   lane 7: lane_data[511:448], lane_last[7], lane_ready[7], lane_tag[127:112], lane_valid[7]  input, output  Metal3  83    211.26     349.86
+south  clk_ring                                                                                   input          Metal4  1     569.76     569.76
+south  ring_in_data[7:0]                                                                          input          Metal4  8     580.32     592.80
+south  ring_out_data[7:0]                                                                         output         Metal4  8     584.16     599.52
+south  rst_ring_n                                                                                 input          Metal4  1     586.08     586.08
+south  ring_in_valid                                                                              input          Metal4  1     587.04     587.04
+south  scan_mode                                                                                  input          Metal4  1     589.92     589.92
+south  rst_core_n                                                                                 input          Metal4  1     593.76     593.76
+south  ring_out_valid                                                                             output         Metal4  1     600.48     600.48
+south  scan_en                                                                                    input          Metal4  1     720.48     720.48
 =====  =========================================================================================  =============  ======  ====  =========  =======
 
 .. end generated pin table
@@ -85,23 +86,23 @@ clock to the block's clock pin, not to those registers. The Liberty models
 carry the insertion delay from each clock pin as clock tree paths, which the
 chip's clock tree can take into account.
 
-The figures below are those of A0's run r26, the models' clock tree paths for
+The figures below are those of A0's run r33, the models' clock tree paths for
 a rising edge at the smallest input transition. B0 has the same tree.
 
 ============  ======  =============  ===========
 clock         corner  earliest (ns)  latest (ns)
 ============  ======  =============  ===========
-``clk_core``  slow    1.252          2.214
-``clk_core``  fast    0.552          0.968
-``clk_ring``  slow    0.257          0.263
-``clk_ring``  fast    0.121          0.127
+``clk_core``  slow    1.835          2.482
+``clk_core``  fast    0.824          1.100
+``clk_ring``  slow    0.252          0.260
+``clk_ring``  fast    0.113          0.123
 ============  ======  =============  ===========
 
-At the slow corner the insertion check of run r26 gives 2.475 ns at most to
-any sink (the specification's limit is 3.0 ns). The 1,415 port registers of
-``clk_core`` have a mean arrival of 2.157 ns and lie within 0.082 ns of it,
-and the 39 of ``clk_ring`` a mean of 0.396 ns. The macro branch runs 0.401 ns
-ahead of the registers.
+At the slow corner the insertion check of run r33 gives 2.703 ns at most to
+any sink (the specification's limit is 3.0 ns). The sign-off finds the 1,444
+port registers of ``clk_core`` in ``func`` at a mean arrival of 2.388 ns,
+within 0.114 ns of it, and the 55 of ``clk_ring`` at a mean of 0.363 ns. The
+macro branch runs 0.391 ns ahead of the registers.
 
 Resets
 ------
@@ -156,7 +157,7 @@ the second in ``func``, and a tester that runs both clocks changes ``scan_en``
 where the two windows overlap. While a clock is stopped it sets no window,
 provided that its next rising edge comes at least 20 ns after the change. The
 SRAMs have no BIST connection and are not tested by scan. The scan ports are
-on Metal4. The chain lengths are those of run r26.
+on Metal4. The chain lengths are those of run r33.
 
 .. begin generated scan port table, written by scripts/pin_table.py from the routed DEF
 
@@ -168,18 +169,18 @@ chain  clock     flops  scan_in (um)  scan_out (um)
 2      clk_core  960    294.72        296.64
 3      clk_core  960    409.44        411.36
 4      clk_core  960    523.68        525.60
-5      clk_core  959    637.92        639.84
-6      clk_core  959    752.16        754.08
-7      clk_core  959    866.40        868.32
-8      clk_core  959    981.12        983.04
-9      clk_core  959    1095.36       1097.28
-10     clk_core  959    1209.60       1211.52
-11     clk_core  959    1323.84       1325.76
-12     clk_core  959    1438.08       1440.00
-13     clk_core  959    1552.80       1554.72
+5      clk_core  960    637.92        639.84
+6      clk_core  960    752.16        754.08
+7      clk_core  960    866.40        868.32
+8      clk_core  960    981.12        983.04
+9      clk_core  960    1095.36       1097.28
+10     clk_core  960    1209.60       1211.52
+11     clk_core  960    1323.84       1325.76
+12     clk_core  960    1438.08       1440.00
+13     clk_core  960    1552.80       1554.72
 14     clk_core  959    1667.04       1668.96
 15     clk_core  959    1781.28       1783.20
-16     clk_ring  55     2.40          907.68
+16     clk_ring  55     2.40          933.60
 =====  ========  =====  ============  =============
 
 .. end generated scan port table
@@ -231,7 +232,7 @@ model, its constraints and its parasitics always belong to one corner. The
 constraints of each corner differ only in the reference pin of the port
 delays, a port register whose clock arrival is nearest the mean at that
 corner. Read with all their lines, they give the block's worst slack within
-1 ps of the sign-off's (run r26: setup +0.1138 ns against +0.1142 ns in
+4 ps of the sign-off's (run r33: setup +0.0823 ns against +0.0854 ns in
 ``func`` at the slow corner).
 
 The models and the constraints of ``shift`` hold ``scan_mode`` at 1 and time
@@ -268,7 +269,7 @@ Density and fill
 ----------------
 
 The block's GDS carries no fill. The kit's density rules, run on it by the
-sign-off's drc (``make density``, run r30), find every layer but GatPoly under
+sign-off's drc (``make density``, run r30 on run r26's GDS), find every layer but GatPoly under
 its minimum and no layer over its maximum:
 
 ==========  ==========  ==================  ===================
@@ -303,30 +304,28 @@ Not checked
 The following was not done or not checked, and chip integration should
 allow for it.
 
-* Neither revision is signed off. Both revisions' sign-offs (run r26, and
-  run r30, which rebuilt it whole) leave only the mutants check open, on a
-  fault of the check. Both revisions' views were built by those runs, and
-  their layers below Metal1 compare equal.
-* Global routing of A0 ends with no overflow, but with little margin: the
-  same placement routed again in a new session ends 1 track over, and two
-  other draws of the placer end 4 and 5 tracks over at the macro column's
-  corners (run r27). Detailed routing closed with no violation.
-* The kit's extra DRC rules ran outside the whole sign-off on the closing
-  GDS: every part of them and the front-end, back-end and well decks ended
-  with no marker (record of run r27). The density rules were run outside it
-  (run r30): the block's Metal1 to Metal5 stay under the kit's minimum even
-  with the kit's fill script's fill (Density and fill, above). No denser fill
-  was tried.
+* Neither revision is signed off. Both revisions' sign-offs (run r33) leave
+  only the mutants check open, on a fault of the check. Both revisions'
+  views were built by that run, and their layers below Metal1 compare equal.
+* Global routing of A0 ends 3 tracks over on 3 gcell edges at the macro
+  column's edges (run r33). Detailed routing closed with no violation.
+* The kit's extra DRC rules ran outside the whole sign-off on run r26's GDS:
+  every part of them and the front-end, back-end and well decks ended with no
+  marker (record of run r27). The density rules were run outside it on the
+  same GDS (run r30): the block's Metal1 to Metal5 stay under the kit's
+  minimum even with the kit's fill script's fill (Density and fill, above).
+  No denser fill was tried. Neither was run on run r33's GDS.
 * Crosstalk noise is not analysed. Before and after detailed routing the
   layout tool estimates that switching neighbours could move 16 to 24 nets
   into set or reset pins by up to 0.74 of the supply (0.68 routed), the
   worst named being links of the core reset tree's repeater chain
   (``sg13g2_buf_8`` to ``sg13g2_buf_8`` over several hundred micrometres;
-  run r30's log). On the routed layout the named links couple under 3% of
-  their capacitance, but other nets of the core reset tree couple up to 66%
-  and of the scan enable tree up to 71% (``make control-coupling``, a
-  charge-sharing bound without the drivers). No noise analysis was run, and
-  a glitch there would clear flops or capture scan data.
+  run r30's log). On run r30's routed layout the named links couple under 3%
+  of their capacitance, but other nets of the core reset tree couple up to
+  66% and of the scan enable tree up to 71% (``make control-coupling``, a
+  charge-sharing bound without the drivers). Neither was read on run r33's
+  layout. No noise analysis was run, and a glitch there would clear flops or
+  capture scan data.
 * No chip-level run has used the abstract or the timing models, so neither
   has been compared with flat timing of the block inside a chip.
 * The layout tool leaves path exceptions with ``-through`` or ``-to`` out of
@@ -334,9 +333,10 @@ allow for it.
   between them are therefore missing, and the models may be tighter than the
   block on those crossing paths. The reset ports' arcs in the models were not
   compared with the constraints' maximum delay.
-* At the slow corner the written constraints reference another port register
-  than the sign-off chose for the same mean, which moves the worst slack by
-  less than 1 ps.
+* At the slow corner the written constraints may reference another port
+  register than the sign-off chose for the same mean. Run r33's read the
+  worst setup slack 3 ps below the sign-off's, and the cause of that
+  difference was not traced.
 * There are no typical-corner models, no netlist with supply connections and
   no transistor-level netlist of the block.
 * The antenna figures in the abstract are the layout tool's. The chip's nets

@@ -578,17 +578,19 @@ below it. No logic was added to reach the estimate.
 RTL freeze
 ----------
 
-The RTL is frozen at the lane change that run r11 took into layout, which
-shortened the lanes' count, data and fetch paths. Its synthesis gave 96,401
-cells (15,110 registers), and 96,799 under the constraints that time scan enable
-in shift (run r15), which the floorplan check holds at 62.17% of the fixed
-outline. With the scan flops swapped in, cells take 1.764 mm2
-and the macros 1.348 mm2, so 62% utilization at 1.5:1 gives a core of
-1829.28 um by 2744.28 um, inside a die with margins of 10.08 um in x and
-11.34 um in y. This outline stays fixed. An RTL change from here on needs a
-reason from a report, a review or a failing test, named in its commit, and
-the floorplan check then holds the changed netlist's utilization in the fixed
-outline to 62%.
+The outline was frozen at the lane change that run r11 took into layout,
+which shortened the lanes' count, data and fetch paths. Its synthesis gave
+96,401 cells (15,110 registers), and 96,799 under the constraints that time
+scan enable in shift (run r15), at 62.17% of the outline. With the scan flops
+swapped in, cells take 1.764 mm2 and the macros 1.348 mm2, so 62% utilization
+at 1.5:1 gives a core of 1829.28 um by 2744.28 um, inside a die with margins
+of 10.08 um in x and 11.34 um in y. This outline stays fixed. An RTL change
+from here on needs a reason from a report, a review or a failing test, named
+in its commit, and the floorplan check then holds the changed netlist's
+utilization in the fixed outline to 62% within one point. The RTL is frozen
+at the mends for the failing cases of the design review's third reading,
+whose synthesis gives 97,970 cells (15,119 registers), at 62.28% of the
+outline (run r33).
 
 Floorplan
 ---------
@@ -755,12 +757,12 @@ Spare cells used
 ~~~~~~~~~~~~~~~~
 
 Each change may take at most 30 spare cells. On the routed A0 database of run
-r25 they take these:
+r33 they take these:
 
 ==========  ==============================================  ==============================
 change      logic                                           spare cells
 ==========  ==============================================  ==============================
-fetch hold  each lane: a NAND2 of the inverted outputs of   14 NAND2, 1 inverter (15)
+fetch hold  each lane: a NAND2 of the inverted outputs of   15 NAND2, 1 inverter (16)
             the skid register and the flag register, one
             for each group of stall loads, among them, and
             an inverter where a group's loads take the

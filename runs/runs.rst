@@ -73,6 +73,18 @@ r30    closing layout rebuilt  8               +0.114    0.000     +0.074     0 
        machine; density
        rules, control net
        coupling
+r31    mended RTL, three       8               -14.584   -14.584   +0.094     473       0      n/a          97,781
+       layouts to the ECO                      (ring
+       stage (earlier WNS                      chain
+       -0.039 and +0.071)                      path)
+r32    bank compare at the     8               +0.001    0.000     +0.096     11 to 0   0      n/a          97,984
+       banks, Metal2 and                       to
+       Metal3 one track                        +0.082
+       freer, spare flops on
+       clk_core: five trials
+r33    closing run, A0 and B0  8               +0.085    0.000     +0.109     3         0      3,423,123    97,970
+       whole sign-off                          (B0
+                                               +0.085)
 =====  ======================  ==============  ========  ========  =========  ========  =====  ===========  =======
 
 From r07 on, slack comes from extracted wires: r07's from the layout tool's
