@@ -824,7 +824,8 @@ every unit registers what it receives from another unit's region of the
 floorplan before it uses it in a long path.
 
 Front end to dispatch and banks (``marker_parser``, ``subpacket_splitter``
-and ``precinct_header`` to ``lane_dispatch`` and ``bank_array``):
+and ``precinct_header`` to ``lane_dispatch``, ``bank_array`` and, for the
+write enable and row, ``bank_crossbar``):
 
 ========================  =================================  ==========================================
 signal                    width                              meaning
@@ -873,7 +874,8 @@ signal                   width                                     meaning
 ``fetch_row``            8                                         row in the bank
 ``fetch_stream``         2                                         stream that gets the word
 ``fetch_grant``          1                                         granted in this cycle (from the arbiter, not
-                                                                   registered)
+                                                                   registered), unless port A writes the
+                                                                   lane's row of that bank in this cycle
 ``fetch_return_valid``   1                                         crossbar register: a word for the lane, 4
                                                                    cycles after the request's grant cycle
 ``fetch_return_stream``  2                                         its stream
