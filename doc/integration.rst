@@ -320,12 +320,11 @@ allow for it.
   into set or reset pins by up to 0.74 of the supply (0.68 routed), the
   worst named being links of the core reset tree's repeater chain
   (``sg13g2_buf_8`` to ``sg13g2_buf_8`` over several hundred micrometres;
-  run r30's log). On run r30's routed layout the named links couple under 3%
-  of their capacitance, but other nets of the core reset tree couple up to
-  66% and of the scan enable tree up to 71% (``make control-coupling``, a
-  charge-sharing bound without the drivers). Neither was read on run r33's
-  layout. No noise analysis was run, and a glitch there would clear flops or
-  capture scan data.
+  run r30's log, and the same on run r33's, up to 0.75). On run r33's routed
+  layout nets of the core reset tree couple up to 72% of their capacitance
+  and of the scan enable tree up to 74% (``make control-coupling``, a
+  charge-sharing bound without the drivers). No noise analysis was run, and a
+  glitch there would clear flops or capture scan data.
 * No chip-level run has used the abstract or the timing models, so neither
   has been compared with flat timing of the block inside a chip.
 * The layout tool leaves path exceptions with ``-through`` or ``-to`` out of

@@ -64,7 +64,25 @@ group as before the mends, now at cycle 304 (lane 4, job 4: ``tag 0200 data 0000
 none in Icarus, so the 'tool:' rows stand. The pins follow the placement, so their positions differ from run
 r26's; the integration notes' tables were written again from r33's routed DEF.
 
-Not run on this layout: the kit's extra DRC rules and density rules (``make extra-drc``, ``make density``,
-``make density-filled``) and ``make control-coupling``; their figures in the documents are run r26's and r30's.
+The layout tool's noise estimate (``tools/README.rst``, Warnings read but not acted on) stands as on run r30: at
+detailed placement and the clock tree 21 nets ahead of set or reset pins by up to 0.74 of the supply, at global
+routing 27 by up to 0.75, and in the ECO stage, on the routed layout, 20 by up to 0.70, the worst named being core
+reset repeater links (``control_repeater_net_115``, ``_119``, ``_168`` and ``_198``). ``make control-coupling``
+ran after the make on r33's final layout and slow extraction:
+
+.. code-block:: text
+
+   group control_repeater_: 213 nets, largest share 78.94 % (control_repeater_net_58, 2.9 fF); of 166 nets of
+       20 fF or more, 70.06 % (control_repeater_net_182)
+   group control_tree_: 4665 nets, largest share 74.22 % (control_tree_1_net_1109, 24.9 fF); of 1401 nets of
+       20 fF or more, 74.22 % (control_tree_1_net_1109)
+   FIGURE control_coupling_share_max_pct 78.94
+
+The core reset tree's nets reach 71.96% (``control_tree_2_net_1284``, 18.6 fF) and the scan enable tree's 74.22%.
+Of the four links named by the estimate, three couple 5.6% to 8.3% of their capacitance and ``_168`` 38.4% (70.6
+of 183.7 fF). The bound stays high, and no noise analysis with the drivers' strength was run.
+
+Not run on this layout: the kit's extra DRC rules (``make extra-drc``); their figures in the documents are runs
+r26's and r27's. @DENSITY@
 ``runs/congestion_r33.png`` is the map by layer drawn from r33's guides, and ``runs/xsfe_routed.png`` and
 ``runs/xsfe_placed.png`` are pictures of r33's layout.

@@ -137,12 +137,12 @@ Weaknesses that are not pending items:
   move 16 to 24 nets into set or reset pins by up to 0.74 of the supply, the
   worst named being links of the core reset tree's repeater chain. The
   tree's nets are kept from the repairs, the flow does not repair for noise,
-  and the sign-off measures none (the log lines in `tools/README.rst`). On
-  r30's routed layout `make control-coupling` found the named links coupling
-  under 3% of their capacitance, but other reset and scan enable nets up to
-  66% and 71%, a bound by charge sharing that leaves out their drivers. It
-  was not run on r33's layout. No noise analysis was run, and a glitch on the
-  core reset would clear flops, so this stays open.
+  and the sign-off measures none (the log lines in `tools/README.rst`). Run
+  r33's layout gives the same estimate (20 to 27 nets, up to 0.75 of the
+  supply), and on it `make control-coupling` finds core reset and scan enable
+  tree nets coupling up to 72% and 74% of their capacitance, a bound by
+  charge sharing that leaves out their drivers. No noise analysis was run,
+  and a glitch on the core reset would clear flops, so this stays open.
 
 B0 has no item of its own. On r33's layout its two changes take 16 and 26
 spare cells, within the 30 each that the specification allows.
