@@ -123,6 +123,10 @@ Weaknesses that are not pending items:
   can stop that from happening. The memory assertions that catch it run
   only in the four-state simulator (`make sim`, in CI), not in the
   sign-off's bench.
+- B0's bench patch orders held precincts by job number in fours, which a
+  precinct of two jobs would break; no B0 case holds a lane in such a
+  precinct. The lane unit bench's latency check leaves out first groups of
+  more than 32 data bits, which the top-level `fetch` run covers.
 - The ring node ignores the two ready samples in its synchronizer when it
   raises a request. No test tells two from three ignored samples, so a
   wider window would pass unseen.
