@@ -269,24 +269,25 @@ Density and fill
 ----------------
 
 The block's GDS carries no fill. The kit's density rules, run on it by the
-sign-off's drc (``make density``, run r30 on run r26's GDS), find every layer but GatPoly under
-its minimum and no layer over its maximum:
+sign-off's drc (``make density``, on run r33's GDS in that run and on run
+r26's in run r30), find every layer but GatPoly under its minimum and no layer
+over its maximum:
 
-==========  ==========  ==================  ===================
-layer       as built    filled (see below)  the kit's minimum
-==========  ==========  ==================  ===================
-Activ       34.68%      35.40%              35%
-GatPoly     18.30%      18.74%              15%
-Metal1      30.39%      31.51%              35%
-Metal2      17.76%      24.07%              35%, and 25% a window
-Metal3      22.28%      25.89%              35%, and 25% a window
-Metal4      22.19%      28.40%              35%, and 25% a window
-Metal5      12.25%      22.09%              35%, and 25% a window
-TopMetal1   5.78%       32.50%              25%
-TopMetal2   0.00%       47.43%              25%
-==========  ==========  ==================  ===================
+==========  ==========  ==========  ==================  ===================
+layer       r33         r26         r26 filled (below)  the kit's minimum
+==========  ==========  ==========  ==================  ===================
+Activ       34.75%      34.68%      35.40%              35%
+GatPoly     18.27%      18.30%      18.74%              15%
+Metal1      30.48%      30.39%      31.51%              35%
+Metal2      18.92%      17.76%      24.07%              35%, and 25% a window
+Metal3      22.95%      22.28%      25.89%              35%, and 25% a window
+Metal4      21.71%      22.19%      28.40%              35%, and 25% a window
+Metal5      13.35%      12.25%      22.09%              35%, and 25% a window
+TopMetal1   5.78%       5.78%       32.50%              25%
+TopMetal2   0.00%       0.00%       47.43%              25%
+==========  ==========  ==========  ==================  ===================
 
-The filled column is a copy of the GDS filled by the kit's own fill script at
+The filled column is a copy of run r26's GDS filled by the kit's own fill script at
 its batch settings, over the whole outline (``make density-filled``): that
 fill breaks no rule of the main deck and LVS stays clean, so the block takes
 the kit's fill as it is. It brings Activ and both top metals into range, but
@@ -314,7 +315,9 @@ allow for it.
   marker (record of run r27). The density rules were run outside it on the
   same GDS (run r30): the block's Metal1 to Metal5 stay under the kit's
   minimum even with the kit's fill script's fill (Density and fill, above).
-  No denser fill was tried. Neither was run on run r33's GDS.
+  No denser fill was tried. On run r33's GDS the density rules give the same
+  result as built (run r33), and neither the extra rules nor the fill ran on
+  it.
 * Crosstalk noise is not analysed. Before and after detailed routing the
   layout tool estimates that switching neighbours could move 16 to 24 nets
   into set or reset pins by up to 0.74 of the supply (0.68 routed), the

@@ -83,6 +83,9 @@ Of the four links named by the estimate, three couple 5.6% to 8.3% of their capa
 of 183.7 fF). The bound stays high, and no noise analysis with the drivers' strength was run.
 
 Not run on this layout: the kit's extra DRC rules (``make extra-drc``); their figures in the documents are runs
-r26's and r27's. @DENSITY@
+r26's and r27's. ``make density`` ran after the make on r33's GDS at six jobs (drc 1,619 s): the same twelve
+minimum rules fail as on run r26's GDS (run r30) and no maximum. As built, Activ 34.75%, GatPoly 18.27%, Metal1
+30.48%, Metal2 18.92%, Metal3 22.95%, Metal4 21.71%, Metal5 13.35%, TopMetal1 5.78% and TopMetal2 0.00%; the window
+rule fails in 18, 11, 11 and 24 windows of 800 um on Metal2 to Metal5. ``make density-filled`` was not run on it.
 ``runs/congestion_r33.png`` is the map by layer drawn from r33's guides, and ``runs/xsfe_routed.png`` and
 ``runs/xsfe_placed.png`` are pictures of r33's layout.

@@ -134,8 +134,9 @@ Weaknesses that are not pending items:
   use, against `clk_ring` (integration notes, Test); `shift` times it to the
   core chains against `clk_core`. One mode could not time both without an
   unbounded crossing.
-- The kit's extra DRC rules (records of runs r26 and r27) and density rules
-  (run r30) ran on run r26's GDS, not on r33's.
+- The kit's extra DRC rules (records of runs r26 and r27) ran on run r26's
+  GDS, not on r33's. Its density rules ran on both (runs r30 and r33), and
+  the kit's fill only on r26's.
 - Reading run r30's layout log found a noise estimate that nothing checks:
   the layout tool's repair step estimates that switching neighbours could
   move 16 to 24 nets into set or reset pins by up to 0.74 of the supply, the
@@ -171,8 +172,9 @@ GatPoly, TopMetal1 and TopMetal2 meet their ranges, the fill breaks no other
 rule and LVS stays clean, but Metal1 to Metal5 stay under the 35% global
 minimum (31.5%, 24.1%, 25.9%, 28.4% and 22.1%) and Metal2 to Metal5 under
 the 25% window minimum in 46 windows of 800 um: a chip needs a denser fill
-than that script's batch settings over this block. They were not run on run
-r33's GDS. The delivered GDS has no fill.
+than that script's batch settings over this block. On run r33's GDS, as
+built, the same minimum rules fail and no maximum (run r33); the fill was not
+run on it. The delivered GDS has no fill.
 
 Release 1.0 is both revisions as run r25 built them from a clean checkout:
 A0 and B0 stood with only the mutants check open in their sign-off, B0's
