@@ -119,8 +119,8 @@ Weaknesses that are not pending items:
   one such precinct whose encoder sets bit 0 there is refused with HEADER.
 - The bench's test of the bank read compare rests on a case in which the
   splitter writes a row that an overrunning lane reads in the same cycle
-  three times (run r31's RTL); a change of the case generator's pictures
-  can stop that from happening. The memory assertions that catch it run
+  three times on the crossbar before the mend; a change of the case
+  generator's pictures can stop that from happening. The memory assertions that catch it run
   only in the four-state simulator (`make sim`, in CI), not in the
   sign-off's bench.
 - B0's bench patch orders held precincts by job number in fours, which a
