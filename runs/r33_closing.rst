@@ -45,7 +45,9 @@ flop on a shared leaf of ``clk_core``; insertion delay; scan shift through 17 of
 959, and the ring's 55); reset, 0 of 18 control outputs unknown; idle power; both final netlists equivalent to
 their RTL; the five drawn layers below Metal1 (Activ, GatPoly, Cont, pSD, NWell) equal in A0 and B0; both
 hand-off views written. A0's worst setup path runs from a bank's read-data register to the crossbar's return
-register; B0's is on the same path. The B0 stages took 15 NAND2 and 1 inverter for the fetch hold and 2 scan
+register; B0's is on the same path. ``scan_en`` into the ring chain's 55 scan enables, now timed in ``func``
+against ``clk_ring``, has setup slack +16.974 ns at the slow corner and hold slack +0.728 ns at the fast one
+(``u_ring.ring_address[7]`` and ``u_ring.ring_write_data[1]``). The B0 stages took 15 NAND2 and 1 inverter for the fetch hold and 2 scan
 flops, 2 NOR2, 8 NAND2, 1 MUX2 and 13 inverters for HOLD. Checksums of the views, for a later rebuild to compare
 (``build/handoff/*/SHA256SUMS``):
 
